@@ -1,0 +1,206 @@
+.. ==========================================================================
+.. design_review.rst
+.. Review findings, fixes and covering runs
+.. ==========================================================================
+
+=============================
+Eukelade-P2MP design review
+=============================
+
+1 Findings
+==========
+
+The architecture was reviewed against the requirements, and the plan was
+reviewed a second time after the specification had changed it. Each finding
+below was shown with a failing case and fixed in the specification. R1 to R11
+come from the first review, S1 to S5 from the second, and S6 from the
+derivation of the buffer depths in Eukelade-P2MP replication engine
+specification, section 4.
+
+The findings are listed below with their severity, fix and covering run. Run
+names are those of the testbench (Eukelade-P2MP replication engine
+specification, section 13.1) or of the flow.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last node B of a tree has a failed link and a bypass X. The loop
+       kept B's sibling and label but not its last flag, so X's copy was not
+       marked last and the walk went on at node 0, sending copies to foreign
+       links until the walk-length limit.
+     - serious
+     - The loop keeps B's sibling, label and last flag until X's copy is
+       written. X's copy takes B's last flag, and the walk goes to the next
+       queued root when B was last.
+     - bypass
+   * - R2
+     - The walk reads node 0x019 (bank 1) and a ring write to node 0x141
+       (bank 1, row 40) takes the next cycle. A one-cycle stall re-read 0x019
+       in the same cycle as the write, so the loop took the word of row 40
+       as its node.
+     - serious
+     - A table access to the bank of the current node stalls the walk for two
+       cycles (the access, then the re-read), and an access to another bank
+       for one.
+     - collide
+   * - R3
+     - Egress ready falls while the walker sends one copy per cycle. With a
+       two-entry skid buffer and ready registered on both sides of the
+       boundary, the walker sent two more copies after the buffer was full,
+       and one was lost.
+     - serious
+     - All boundaries between levels use credits, with a receiving buffer
+       that covers the credit loop. The top ports keep valid and ready.
+     - backpressure
+   * - R4
+     - A host reloads a slice table about 100 ns after a core reset, while
+       the slice is still clearing row 85 of 256. The slice gave no answer,
+       the handshake never completed, and later frames were lost.
+     - serious
+     - Each partition holds a registered ``cfg_busy`` from reset to the end
+       of its clear. The ring side sees the combined core busy through a
+       synchronizer and answers BUSY while it is set.
+     - core_reset
+   * - R5
+     - A read from bank 0 (x = 26 um) whose next address goes to bank 7
+       (x = 204 um) runs about 246 um of wire into a 114 fF address net.
+       With about 550 ps of logic the loop was about 15 ps short before the
+       ECO reserve, because the budget had no line for wires.
+     - serious
+     - Each pin channel has a copy of the bank select and address
+       multiplexer and drives only its two banks, and the candidates are
+       broadcast along the band. The budget has lines for wires, clock OCV and a 40 ps ECO
+       reserve, and the loop may use SLVT. Two rows of four macros remain
+       the fallback.
+     - placed timing of the walker at SS with the loop paths reported, flat
+       timing after routing
+   * - R6
+     - Links 5 and 9 fail together, and node R (last, link 5) is bypassed to
+       node B (link 9, no bypass). The failure lookup was skipped for B, so
+       the ECO revision could not drop B's copy, and a dropped B would have
+       left the packet without a last descriptor.
+     - moderate
+     - The failure bit is computed for every node, and the base revision
+       carries it and the effective last flag to the copy build. The ECO
+       sends a release notice in place of a dropped copy that would have
+       carried last.
+     - bypass (base revision sends the copy on the failed link), and the ECO
+       revision's bench run with double failures
+   * - R7
+     - The core side raises the acknowledge with a read response, and a core
+       reset clears both two cycles later. A ring edge inside that pulse took
+       the acknowledge and returned the cleared response as good data.
+     - moderate
+     - The core-side acknowledge and response registers are reset only while
+       the synchronized request is low. A core reset that meets a raised
+       request completes it with ABORTED.
+     - core_reset
+   * - R8
+     - An 8-branch tree under 2,100 cycles of egress back-pressure reached the
+       limit of 2,048 reads on re-reads alone. A sibling pointer to its own
+       node looped the walker for ever, because the limit was not part of the
+       next-address rule.
+     - moderate
+     - Only list nodes count toward the limit (S4), so stall re-reads never
+       do. At the limit the node is taken as last
+       in the next-address rule, its copy is marked last and a limit error is
+       recorded.
+     - limit
+   * - R9
+     - A slice limited to two reads in flight gives two lookups in three
+       cycles, yet four such slices keep the walker busy, so the workload
+       figure reads 1.00 and every run passes.
+     - moderate
+     - The burst run prints ``slice_lookups_per_cycle`` over at least 1,000
+       cycles of back-to-back misses to one slice, and the top's limits hold
+       a goal on it.
+     - burst
+   * - R10
+     - East of slice 0 about 336 nets cross the channel between slices and
+       walker, against about 273 tracks on M4 and M6.
+     - moderate
+     - The configuration request is broadcast with one valid per slice, and
+       the responses are combined by an OR along the channel, which leaves
+       about 180 nets at that cut.
+     - global route of the top with the congestion map of the channel
+   * - R11
+     - ``ing0_desc`` reaches the slice pin about 600 ps after the clock, but
+       the 40/60 split gave the slice 470 ps. A slice path of 540 to 670 ps
+       passed in the slice and failed at the top.
+     - moderate
+     - A partition port that meets a top port without a register takes the
+       top budget plus the top's own path, 600 ps for ``in_valid``,
+       ``in_desc`` and ``in_ready``. The split stays for flip-flop to
+       flip-flop boundaries.
+     - flat timing across the hierarchy, and the slice constraints
+   * - S1
+     - The engine starts a five-word read response while a frame for another
+       engine is still in its delay line. The two frames meet on
+       ``ring_out`` and at least one of them is corrupted.
+     - serious
+     - Forwarded words leave exactly six cycles after they arrive. An own
+       frame starts only when the delay line is empty and ``ring_in_valid``
+       is 0, and is sent whole. Six cycles is the longest own frame plus one
+       idle cycle.
+     - ring
+   * - S2
+     - A host sends a table write and then a second request before the first
+       response. The second frame overwrites the held request while the core
+       side is still running its beats, so the table gets a mixed word.
+     - serious
+     - One request is outstanding from the end of its frame to the last word
+       of its response. A frame taken meanwhile is discarded and sets the
+       overrun bit, and the outstanding request is not disturbed.
+     - ring
+   * - S3
+     - A ring reset alone ends while the last two words of a five-word table
+       write are still arriving. The first of them is decoded as a header,
+       and if it reads as a register write with hop 0, the two words are
+       taken as a valid write to an arbitrary register.
+     - serious
+     - After a ring reset, ring words are ignored until one cycle with
+       ``ring_in_valid`` at 0 has been seen.
+     - ring_reset
+   * - S4
+     - A tree of 1,100 branches whose links all fail over to one shared
+       bypass node takes two reads per branch. Counting bypass reads, the
+       limit ends the walk after 1,024 copies, marks the last of them last,
+       and drops the remaining 76 branches with a limit error.
+     - serious
+     - Only list nodes count toward the limit. The node table has 2,048
+       entries, so a list that visits no node twice is never cut.
+     - limit
+   * - S5
+     - A pulse on ``rst_n`` shorter than one cycle gives a reset of one cycle.
+       A result that a slice registers just before its reset enters the
+       merge buffer after the top has left reset, while the slice starts
+       again with six credits. The credit for that stale result raises the
+       count to seven, above the buffer depth, and the stale request reaches
+       the walker.
+     - serious
+     - The core reset is stretched to at least 16 cycles after its
+       synchronizer and drives all levels from one register, so all levels
+       are in reset together for at least 15 cycles.
+     - core_reset
+   * - S6
+     - With four-entry boundary buffers, a slice that bursts back-to-back
+       misses reaches only 0.8 lookups per cycle, because it uses its credit
+       at the lookup issue, two stages before its result register, which
+       makes a five-cycle loop. The egress reaches 0.8 copies per cycle in
+       the same way when the walker takes its credit at the node read, one
+       stage before its output register.
+     - moderate
+     - ``MERGE_DEPTH`` and ``EGRESS_DEPTH`` are 6, which keeps one transfer
+       per cycle on both loops with margin. ``TREE_DEPTH`` stays 8.
+     - burst, workload
+
+No run of the testbench or of the flow had been made when this table was
+written. The ECO revision's bench run of R6 belongs to the ECO configuration
+and does not exist yet. Results are kept in the run records.
