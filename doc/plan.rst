@@ -497,10 +497,10 @@ node read whose data is not consumed, because the walk stalls and reads the
 node again, is not checked, so one bad word is counted once. A bad word is
 counted and captured in the registers and reported with an event frame, and
 never changes a lookup, a walk or a copy. This is the concurrent checking of
-a parity-coded memory described in Utilization of On-Line (Concurrent)
-Checkers During Built-In-Self-Test and Vice Versa, sections "Proposed
-self-test scheme" and "Fault-escape probability", whose ROM example gives
-each word even parity and checks it on every read. The engine uses only that
+a parity-coded memory described in the reference paper on concurrent
+checkers used in off-line testing, sections "Proposed self-test scheme" and
+"Fault-escape probability", where each output word carries even parity that
+a checker tests on every read. The engine uses only that
 checking in normal operation and adds no self-test logic.
 
 7 Register ring and configuration bus
