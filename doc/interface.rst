@@ -210,6 +210,9 @@ cases. Each is decided from registered state.
    table access to another node bank            1
    ============================================ ====================
 
+A table access to a node bank also delays by one cycle a walker that is
+idle, since no tree leaves the queue at that edge.
+
 5.4 Order and latency
 ---------------------
 
@@ -332,7 +335,8 @@ received, forwarded or sent. The core goes on forwarding traffic. A request
 that was already passed to the core completes there, and its response is
 discarded. After a ring reset the engine ignores ring words until it has
 seen one cycle with ``ring_in_valid`` 0, so the tail of a cut frame is never
-taken as a header.
+taken as a header. An idle cycle during the reset counts, so a frame may
+start in the first cycle after the reset ends.
 
 A core reset alone holds the core in reset for at least 16 ``clk`` cycles,
 however short the pulse on ``rst_n``, and then clears every table bank (256
@@ -345,6 +349,9 @@ completed). The ring keeps forwarding frames through a core reset. After the
 clear, ``ingN_ready`` rises and the tables read as 0, so every lookup misses
 until the host loads the tables again. ``ingN_ready`` rises within 300
 cycles of the rising edge of ``rst_n``.
+
+An error event that has not yet crossed to the ring side when a core reset
+starts is lost, as are the error counters of the reset partitions.
 
 In shift mode (``test_mode`` 1) both resets are held inactive.
 
@@ -367,7 +374,9 @@ Each partition decodes the 14-bit address of a request as listed below.
    =============== =================== ============================================
 
 A register that is not listed reads 0 and ignores writes. So does a table
-address whose fixed bits are not 0.
+address whose fixed bits are not 0. The beat bits of a table address in a
+request frame are ignored, because the ring controller sets them itself for
+each beat. Targets 5 to 7 take the lengths of register requests.
 
 8.2 Table access
 ----------------
@@ -423,7 +432,15 @@ The walker registers are listed below.
                             27:12 sub-LSP ID (0 for a table read), 31 valid
    ===== ============= ==== =====================================================
 
-Each parity error and each limit error raises one error event.
+Each parity error and each limit error raises one error event. Errors found
+in one cycle are all counted but raise a single event. When FIRST_ERROR is
+empty and several errors are found in one cycle, a node parity error is
+recorded before a limit error, and a limit error before a table-read parity
+error. A node read that a pause discards is not checked, so a bad word is
+counted once for each time the walk uses it.
+
+In every partition, a write that clears a counter or FIRST_ERROR in the same
+cycle as a new error leaves the new error recorded.
 
 The top registers (target 5) are listed below. They are held on the ring
 clock and are answered without crossing to the core.
