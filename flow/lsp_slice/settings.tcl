@@ -1,0 +1,39 @@
+# ============================================================================
+# settings.tcl
+# Floorplan, pin and scan settings of lsp_slice
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macro_master     fakeram_256x128
+set macro_count      4
+set loop_macros      0
+set macro_orient     {MY MY R0 R0}
+set south_band       10.8
+set macro_flush      {north west east}
+
+# ----------------------------------------------------------------------------
+# Pins by side
+# ----------------------------------------------------------------------------
+
+set pins_south       {in_valid in_ready in_desc*}
+set pins_north       {res_valid res_credit res_data* cfg_* err_event clk rst_n scan_en test_mode scan_in* scan_out*}
+set pins_east        {}
+set pins_west        {}
+set ordered_buses    {in_desc res_data cfg_req_addr cfg_req_data cfg_rsp_data}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set signal_layers    {M2 M6}
+set supply_layers    {M1 M6}
+set supply_pin_layer M6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains      {{clk 4 0}}

@@ -1,0 +1,25 @@
+# ============================================================================
+# picture.tcl
+# Layout picture of a placed level
+# ============================================================================
+
+source flow/settings.tcl
+source flow/$level/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
+  read_lef $lef
+}
+read_def $build_dir/placed.def
+
+# Small picture: whole die, about 1000 pixels across
+set die    [[ord::get_db_block] getDieArea]
+set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+set width  [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+set scale  [expr {max($width, $height) / 1000.0}]
+
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+save_image -resolution $scale -area "0 0 $width $height" $picture_file
+exit

@@ -1,0 +1,253 @@
+# ============================================================================
+# procs.tcl
+# Helpers shared by the layout stages
+# ============================================================================
+
+# Ports whose names match any of the glob patterns
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Bits of one bus, lowest index first; names may carry escaped brackets
+proc bus_bits {bus} {
+  set pattern [format {^%s\\?\[([0-9]+)\\?\]$} $bus]
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp $pattern [$bterm getName] -> index]} {
+      lappend bits [list $index [$bterm getName]]
+    }
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+# Snap a length in microns up to a grid
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+# Standard cell and macro area of the linked netlist
+proc netlist_areas {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cell_area  0.0
+  set cell_count 0
+  set macro_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cell_count
+    }
+  }
+  return [list $cell_area $cell_count $macro_area]
+}
+
+# Pins of each die side, buses in bit order
+proc constrain_pins {} {
+  foreach {side edge} {south bottom north top east right west left} {
+    set names [ports_matching [set ::pins_$side]]
+    if {[llength $names] > 0} {
+      set_io_pin_constraint -pin_names $names -region $edge:*
+    }
+  }
+  foreach bus $::ordered_buses {
+    set bits [bus_bits $bus]
+    if {[llength $bits] < 2} {
+      error "bus $bus has no bits among the ports"
+    }
+    set_io_pin_constraint -group -order -pin_names $bits
+  }
+}
+
+# Pin edge spans that a macro flush with the die edge covers
+proc macro_pin_exclusions {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set options {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set x2 [expr {[$box xMax] / double($dbu)}]
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set y2 [expr {[$box yMax] / double($dbu)}]
+    if {[$box yMax] == [$die yMax]} {
+      lappend options -exclude top:$x1-$x2
+    }
+    if {[$box yMin] == [$die yMin]} {
+      lappend options -exclude bottom:$x1-$x2
+    }
+    if {[$box xMin] == [$die xMin]} {
+      lappend options -exclude left:$y1-$y2
+    }
+    if {[$box xMax] == [$die xMax]} {
+      lappend options -exclude right:$y1-$y2
+    }
+  }
+  return $options
+}
+
+# Tap cell area and count after tapcell
+proc tap_area {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] == "CORE_WELLTAP" || [$master getType] == "ENDCAP"} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      incr count
+    }
+  }
+  return [list $area $count]
+}
+
+# Stop when any instance has a supply pin off its net
+proc check_supply_pins {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type == "POWER" || $type == "GROUND") && [$iterm getNet] == "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "[llength $open] supply pins unconnected, first: [lrange $open 0 4]"
+  }
+  puts "Supply pins: all connected"
+}
+
+# Flop inside a synchronizer wrapper, by flat name or by module
+proc is_synchronizer {inst} {
+  if {[regexp $::sync_pattern [$inst getName]]} {
+    return 1
+  }
+  foreach module $::sync_modules {
+    if {[string first $module [$inst getName]] >= 0} {
+      return 1
+    }
+  }
+  set module [$inst getModule]
+  while {$module != "NULL" && $module != ""} {
+    if {[lsearch -exact $::sync_modules [$module getName]] >= 0} {
+      return 1
+    }
+    set modinst [$module getModInst]
+    if {$modinst == "NULL" || $modinst == ""} {
+      break
+    }
+    set module [$modinst getParent]
+  }
+  return 0
+}
+
+# Clock port that reaches a clock pin through buffers and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net == "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || $driver == ""} {
+      return ""
+    }
+    set next "NULL"
+    foreach pin {CLK A} {
+      set next [[$driver getInst] findITerm $pin]
+      if {$next != "NULL"} {
+        break
+      }
+    }
+    if {$next == "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# Net of an input port, made if the port drives nothing yet
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm == "NULL"} {
+    error "port $name not found"
+  }
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Move an output port onto a net, dropping a tie cell left without loads
+proc connect_output_port {name net} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm == "NULL"} {
+    error "port $name not found"
+  }
+  set old [$bterm getNet]
+  if {$old != "NULL"} {
+    $bterm disconnect
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm getIoType] != "OUTPUT"} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [$old getBTermCount] == 0} {
+      foreach iterm [$old getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      if {[$old getITermCount] == 0} {
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+  $bterm connect $net
+}
+
+# Cells by threshold flavor, with the SLVT share of the standard cells
+proc report_cell_mix {} {
+  set counts [dict create L 0 SL 0 R 0]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] == "CORE_WELLTAP"} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> flavor]} {
+      dict incr counts $flavor
+      incr total
+    }
+  }
+  set share [expr {$total ? 100.0 * [dict get $counts SL] / $total : 0.0}]
+  puts [format "Cells: %d LVT, %d SLVT, %d RVT; SLVT share %.1f%% (limit %.0f%%)" \
+    [dict get $counts L] [dict get $counts SL] [dict get $counts R] $share [expr {100 * $::max_slvt_share}]]
+  return $share
+}
