@@ -44,8 +44,8 @@ PYTHON   ?= python3
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# $(call equiv_run,TOP,NETLIST,WORK_DIR,FILES)
-equiv_run = tools/eqcheck.sh $(1) $(2) $(3) $(THREADS) $(4)
+# $(call equiv_run,TOP,NETLIST,STAGES,WORK_DIR,CLOCKS,SCAN,FILES)
+equiv_run = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(THREADS) $(5) $(6) $(7)
 
 EQUIV_SCRIPTS := tools/eqcheck.sh tools/strip_ports.py tools/write_netlist.tcl
 
