@@ -1,0 +1,164 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off targets of the replication engine
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+THREADS    ?= 8
+BUILD      := build
+SIGNOFF    ?= signoff
+
+LEVELS     := lsp_slice repl_walker p2mp_top
+PARTITIONS := lsp_slice repl_walker
+
+include tools/tools.mk
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+PACKAGES := $(sort $(wildcard rtl/*_pkg.sv rtl/*/*_pkg.sv))
+WRAPPERS := $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+level_rtl = $(filter-out $(PACKAGES),$(sort $(wildcard rtl/$(1)/*.sv)))
+
+RTL_lsp_slice   := $(PACKAGES) $(WRAPPERS) $(call level_rtl,slice)
+RTL_repl_walker := $(PACKAGES) $(WRAPPERS) $(call level_rtl,walker)
+RTL_p2mp_top    := $(PACKAGES) $(WRAPPERS) $(call level_rtl,slice) $(call level_rtl,walker) $(call level_rtl,top)
+
+RESETS_lsp_slice   := rst_n
+RESETS_repl_walker := rst_n
+RESETS_p2mp_top    := rst_n ring_rst_n
+
+CLOCKS_lsp_slice   := clk
+CLOCKS_repl_walker := clk
+CLOCKS_p2mp_top    := clk,ring_clk
+
+# The top is built with its partitions as black boxes.
+BOXES_p2mp_top := $(PARTITIONS)
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage runs again when the hash of its command, the tool versions and the
+# contents of its inputs differs from its stamp, or an output is missing.
+# File dates are never read, since a fresh checkout gives every file a new one.
+quote = '$(subst ','\'',$(1))'
+
+# $(call stage,LEVEL,STAGE,INPUTS,OUTPUTS,COMMAND)
+define stage
+@mkdir -p $(BUILD)/$(1)
+@stamp=$(BUILD)/$(1)/$(2).stamp; \
+log=$(BUILD)/$(1)/$(2).log; \
+sum=$$( { printf '%s\n' $(call quote,$(5)) $(call quote,$(TOOL_VERSIONS)); sha256sum $(3); } | sha256sum | cut -d' ' -f1 ); \
+if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ] && ls $(4) > /dev/null 2>&1; then \
+  echo "$(1) $(2): up to date"; \
+else \
+  echo "$(1) $(2): running, log in $$log"; \
+  rm -f $$stamp; \
+  start=$$(date +%s); \
+  if ! ( $(5) ) > $$log 2>&1; then \
+    tail -n 40 $$log; \
+    echo "$(1) $(2): FAILED after $$(( $$(date +%s) - start )) s"; \
+    exit 1; \
+  fi; \
+  ls $(4) > /dev/null; \
+  echo "$$sum" > $$stamp; \
+  echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
+fi
+endef
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_TARGETS := $(addsuffix -synth,$(LEVELS))
+
+.PHONY: synth $(SYNTH_TARGETS)
+synth: $(SYNTH_TARGETS)
+
+$(SYNTH_TARGETS): %-synth:
+	$(call stage,$*,synth,$(RTL_$*) $(SYNTH_SCRIPTS) constraints/$*.func.sdc /opt/signoff/sdc.tcl,$(BUILD)/$*/synth.v,\
+	  $(call synth_run,$*,$(BUILD)/$*,constraints/$*.func.sdc,$(call synth_resets,$(RESETS_$*)) $(call synth_boxes,$(BOXES_$*)),$(RTL_$*)))
+	@sed 's/^/  /' $(BUILD)/$*/synth_counts.txt
+
+$(addprefix $(BUILD)/,$(addsuffix /synth.v,$(LEVELS))): $(BUILD)/%/synth.v: %-synth
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# Floorplan, power grid, scan, placement, pictures and the layout-target
+# check, with their own content stamps
+FLOW_BUILD := $(BUILD)
+include flow/flow.mk
+
+.PHONY: floorplan place
+floorplan: flow-floorplan
+place: flow-place
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+EQUIV_TARGETS := $(addsuffix -eqcheck,$(LEVELS))
+
+.PHONY: $(EQUIV_TARGETS)
+
+# The placed netlist, with its chains stitched, against the RTL
+$(EQUIV_TARGETS): %-eqcheck: %-place
+	$(call stage,$*,eqcheck,$(RTL_$*) $(EQUIV_SCRIPTS) $(BUILD)/$*/3_place.odb,$(BUILD)/$*/3_place.v,\
+	  LAYOUT_DB=$(BUILD)/$*/3_place.odb NETLIST_OUT=$(BUILD)/$*/3_place.v $(PNR) tools/write_netlist.tcl && \
+	  $(call equiv_run,$*,$(BUILD)/$*/3_place.v,$(BUILD)/$*/synth_stages,$(BUILD)/$*/eqcheck,$(CLOCKS_$*),1,$(RTL_$*)))
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Function checks of every level. Mutants join once the bench passes, and
+# coverage from RTL freeze on.
+FUNCTION_CHECKS ?= lock,design,bench
+
+FUNCTION_TARGETS := $(addsuffix -function,$(LEVELS))
+EARLY_TARGETS    := $(addsuffix -early,$(LEVELS))
+
+.PHONY: function early $(FUNCTION_TARGETS) $(EARLY_TARGETS)
+function: $(FUNCTION_TARGETS)
+early: $(EARLY_TARGETS)
+
+$(FUNCTION_TARGETS): %-function:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function/$*
+
+# The walker is judged on its placed DEF, the others on their netlists.
+EARLY_INPUT_lsp_slice   := $(BUILD)/lsp_slice/synth.v
+EARLY_INPUT_repl_walker := $(BUILD)/repl_walker/placed.def
+EARLY_INPUT_p2mp_top    := $(BUILD)/p2mp_top/synth.v
+
+EARLY_STAGE_lsp_slice   := lsp_slice-synth
+EARLY_STAGE_repl_walker := repl_walker-place
+EARLY_STAGE_p2mp_top    := p2mp_top-synth
+
+$(EARLY_TARGETS): %-early: $$(EARLY_STAGE_$$*)
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*) --out $(BUILD)/signoff-early/$*
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+.PHONY: ci-flow test ci
+ci-flow: repl_walker-place repl_walker-eqcheck early repl_walker-check-layout check-layout-bad
+test: function ci-flow
+ci: test
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+# make print-VARIABLE shows the value of a variable
+print-%:
+	@echo $($*)
