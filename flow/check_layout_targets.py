@@ -223,9 +223,12 @@ def check_utilization(design, masters, settings, results):
             continue
         width, height = master["size"]
         used += width * height
+    share = used / core
+    if settings.get("partitions"):
+        print(f"INFO utilization: {100 * share:.1f}% of {core:.0f} um2, the top has no target")
+        return
     target = float(settings["utilization"])
     tolerance = float(settings["utilization_tolerance"])
-    share = used / core
     results.judge("utilization", abs(share - target) <= tolerance + 1e-9,
                   f"{100 * share:.1f}% of {core:.0f} um2, target {100 * target:.0f}% "
                   f"within {100 * tolerance:.0f} points")

@@ -12,12 +12,12 @@ foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
 }
 read_def $build_dir/placed.def
 
-# Small picture: whole die, about 1000 pixels across
+# Whole die at 0.2 um a pixel, below which the viewer stops drawing cells
 set die    [[ord::get_db_block] getDieArea]
 set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
 set width  [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
-set scale  [expr {max($width, $height) / 1000.0}]
+set scale  0.2
 
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false

@@ -54,10 +54,20 @@ proc netlist_areas {} {
   return [list $cell_area $cell_count $macro_area]
 }
 
-# Pins of each die side, buses in bit order
+# Pins of each die side, buses in bit order; ingress groups are placed
+# by the top's own floorplan
 proc constrain_pins {} {
+  set placed_apart {}
+  if {[info exists ::ingress_order]} {
+    set placed_apart [ports_matching $::ingress_order]
+  }
   foreach {side edge} {south bottom north top east right west left} {
-    set names [ports_matching [set ::pins_$side]]
+    set names {}
+    foreach name [ports_matching [set ::pins_$side]] {
+      if {[lsearch -exact $placed_apart $name] < 0} {
+        lappend names $name
+      }
+    }
     if {[llength $names] > 0} {
       set_io_pin_constraint -pin_names $names -region $edge:*
     }

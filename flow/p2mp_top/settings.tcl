@@ -1,0 +1,49 @@
+# ============================================================================
+# settings.tcl
+# Floorplan, pin and scan settings of p2mp_top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+set partitions       {lsp_slice repl_walker}
+set block_lefs       [list $build_root/lsp_slice/lsp_slice.lef $build_root/repl_walker/repl_walker.lef]
+set block_libs       [list $build_root/lsp_slice/lsp_slice_$corner.lib $build_root/repl_walker/repl_walker_$corner.lib]
+set macro_master     lsp_slice
+set macro_count      4
+set macro_orient     {R0 R0 R0 R0}
+set loop_macros      0
+
+set port_strip       5.0
+set slice_gap        5.0
+set walker_gap       10.0
+set egress_strip     8.0
+set side_strip       5.0
+
+# ----------------------------------------------------------------------------
+# Pins by side
+# ----------------------------------------------------------------------------
+
+set pins_south       {ing*}
+set pins_north       {egr_*}
+set pins_east        {fail_map*}
+set pins_west        {ring_* clk rst_n scan_en test_mode scan_in* scan_out*}
+set ordered_buses    {ing0_desc ing1_desc ing2_desc ing3_desc egr_desc fail_map ring_in_data ring_out_data}
+set ingress_order    {ing0_* ing1_* ing2_* ing3_*}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set signal_layers    {M2 M7}
+set supply_layers    {M1 M9}
+set supply_pin_layer M9
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 19 run inside the partitions; the top stitches its own.
+set scan_chains      {{clk 3 20} {ring_clk 1 23}}
+set sync_expected    1
