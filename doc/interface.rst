@@ -234,7 +234,7 @@ A descriptor is accepted at an edge where ``ingN_valid`` and ``ingN_ready``
 are both 1. ``ingN_ready`` comes from a flip-flop and is 1 only when the
 queue of slice N can take a descriptor in that cycle, so a source may keep
 ``ingN_valid`` at 1 for back-to-back transfers. The queue holds
-``INGRESS_DEPTH`` descriptors (16). A slice accepts one descriptor per
+``INGRESS_DEPTH`` descriptors (24). A slice accepts one descriptor per
 cycle while its queue has room, and starts one lookup per cycle while its
 credits toward the merge last (6 credits, enough for one lookup per cycle).
 

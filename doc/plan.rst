@@ -179,7 +179,7 @@ The units of each level are listed below. Each RTL module is one file.
      - Function
    * - slice
      - ingress queue
-     - ``INGRESS_DEPTH`` entries of 64 bits (16, from 8 to 24 accepted),
+     - ``INGRESS_DEPTH`` entries of 64 bits (24, from 8 to 24 accepted),
        ``in_ready`` from a flip-flop
    * - slice
      - label hash

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module lsp_slice #(
-  parameter int INGRESS_DEPTH = 16
+  parameter int INGRESS_DEPTH = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
