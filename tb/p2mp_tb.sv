@@ -1,0 +1,1365 @@
+// ============================================================================
+// p2mp_tb.sv
+// Self-checking testbench of the replication engine
+// ============================================================================
+
+module p2mp_tb;
+
+  import p2mp_model_pkg::*;
+  import p2mp_tb_pkg::*;
+
+  localparam int OP_READ   = 0;
+  localparam int OP_WRITE  = 1;
+  localparam int TOP       = 5;
+  localparam int ST_OK     = 0;
+  localparam int ST_BUSY   = 1;
+  localparam int ST_ABORT  = 2;
+  localparam int ST_BAD    = 3;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  real   period_ns;
+  real   ring_period_ns;
+  string test_name;
+
+  logic         clk;
+  logic         rst_n;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ing_valid [4];
+  logic         ing_ready [4];
+  logic [63:0]  ing_desc  [4];
+  logic         egr_valid;
+  logic         egr_ready;
+  logic [79:0]  egr_desc;
+  logic [63:0]  fail_map;
+  logic         ring_in_valid;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+  logic         scan_en;
+  logic         test_mode;
+  logic [23:0]  scan_in;
+  logic [23:0]  scan_out;
+
+  p2mp_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ing0_valid     (ing_valid[0]),
+    .ing0_ready     (ing_ready[0]),
+    .ing0_desc      (ing_desc[0]),
+    .ing1_valid     (ing_valid[1]),
+    .ing1_ready     (ing_ready[1]),
+    .ing1_desc      (ing_desc[1]),
+    .ing2_valid     (ing_valid[2]),
+    .ing2_ready     (ing_ready[2]),
+    .ing2_desc      (ing_desc[2]),
+    .ing3_valid     (ing_valid[3]),
+    .ing3_ready     (ing_ready[3]),
+    .ing3_desc      (ing_desc[3]),
+    .egr_valid      (egr_valid),
+    .egr_ready      (egr_ready),
+    .egr_desc       (egr_desc),
+    .fail_map       (fail_map),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  ingress_driver u_ing0 (.clk(clk), .slice(2'd0), .ready(ing_ready[0]), .valid(ing_valid[0]), .desc(ing_desc[0]));
+  ingress_driver u_ing1 (.clk(clk), .slice(2'd1), .ready(ing_ready[1]), .valid(ing_valid[1]), .desc(ing_desc[1]));
+  ingress_driver u_ing2 (.clk(clk), .slice(2'd2), .ready(ing_ready[2]), .valid(ing_valid[2]), .desc(ing_desc[2]));
+  ingress_driver u_ing3 (.clk(clk), .slice(2'd3), .ready(ing_ready[3]), .valid(ing_valid[3]), .desc(ing_desc[3]));
+
+  egress_sink u_egress (.clk(clk), .valid(egr_valid), .desc(egr_desc), .ready(egr_ready));
+
+  ring_host u_ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .in_valid   (ring_in_valid),
+    .in_data    (ring_in_data),
+    .out_valid  (ring_out_valid),
+    .out_data   (ring_out_data)
+  );
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "smoke";
+    ring_period_ns = test_name == "ring" || test_name == "ring_reset" ? 10.0 : 2.9;
+  end
+
+  initial begin
+    clk = 1'b0;
+    #(0.1);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Ring clock starts at an odd offset to stay unrelated to clk
+  initial begin
+    ring_clk = 1'b0;
+    #(0.37);
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  // ==========================================================================
+  // Ingress tasks
+  // ==========================================================================
+
+  task automatic send(int slice, bit [63:0] desc);
+    case (slice)
+      0:       u_ing0.send(desc);
+      1:       u_ing1.send(desc);
+      2:       u_ing2.send(desc);
+      default: u_ing3.send(desc);
+    endcase
+  endtask
+
+  task automatic send_either(int slice, bit [63:0] desc, lookup_t other);
+    case (slice)
+      0:       u_ing0.send_either(desc, other);
+      1:       u_ing1.send_either(desc, other);
+      2:       u_ing2.send_either(desc, other);
+      default: u_ing3.send_either(desc, other);
+    endcase
+  endtask
+
+  function automatic int queued();
+    return u_ing0.waiting() + u_ing1.waiting() + u_ing2.waiting() + u_ing3.waiting();
+  endfunction
+
+  task automatic set_hold(bit value);
+    u_ing0.hold = value;
+    u_ing1.hold = value;
+    u_ing2.hold = value;
+    u_ing3.hold = value;
+  endtask
+
+  task automatic set_valid_percent(int percent);
+    u_ing0.valid_percent = percent;
+    u_ing1.valid_percent = percent;
+    u_ing2.valid_percent = percent;
+    u_ing3.valid_percent = percent;
+  endtask
+
+  task automatic drop_queued();
+    u_ing0.drop_all();
+    u_ing1.drop_all();
+    u_ing2.drop_all();
+    u_ing3.drop_all();
+  endtask
+
+  task automatic set_fail_map(bit [63:0] value);
+    @(negedge clk);
+    fail_map = value;
+    note_fail_map(cycle + 1, value);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Every packet out, within a time-out
+  task automatic drain(int limit_cycles);
+    int waited;
+    waited = 0;
+    while ((queued() != 0 || outstanding() != 0) && waited < limit_cycles) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (queued() != 0 || outstanding() != 0)
+      fail($sformatf("%0d descriptors not sent and %0d packets not complete after %0d cycles",
+                     queued(), outstanding(), limit_cycles));
+    wait_cycles(20);
+  endtask
+
+  // ==========================================================================
+  // Ring access tasks
+  // ==========================================================================
+
+  function automatic bit [13:0] bucket_address(int bank, int row);
+    return 14'h2000 | (14'(bank) << 8) | 14'(row);
+  endfunction
+
+  function automatic bit [13:0] node_address(int pointer);
+    return 14'h2000 | 14'(pointer);
+  endfunction
+
+  task automatic reg_read(int target, int index, output bit [31:0] value);
+    int        status;
+    bit [31:0] none[$];
+    bit [31:0] data[$];
+    u_ring.request(target, OP_READ, 14'(index), none, 1, status, data);
+    check(status == ST_OK, $sformatf("register read %0d/%0d status %0d", target, index, status));
+    value = data[0];
+  endtask
+
+  task automatic reg_write(int target, int index, bit [31:0] value);
+    int        status;
+    bit [31:0] words[$];
+    bit [31:0] data[$];
+    words.push_back(value);
+    u_ring.request(target, OP_WRITE, 14'(index), words, 0, status, data);
+    check(status == ST_OK, $sformatf("register write %0d/%0d status %0d", target, index, status));
+  endtask
+
+  task automatic reg_expect(int target, int index, bit [31:0] expected, string name);
+    bit [31:0] value;
+    reg_read(target, index, value);
+    check(value == expected, $sformatf("%s of target %0d: read %08h, model %08h", name, target, value, expected));
+  endtask
+
+  task automatic slice_write(int slice, int bank, int row, bit [127:0] word, output int status);
+    bit [31:0] words[$];
+    bit [31:0] data[$];
+    for (int beat = 0; beat < 4; beat++)
+      words.push_back(word[32 * beat +: 32]);
+    u_ring.request(slice, OP_WRITE, bucket_address(bank, row), words, 0, status, data);
+    if (status == ST_OK)
+      bucket[slice][bank][row] = word;
+  endtask
+
+  task automatic slice_write_ok(int slice, int bank, int row, bit [127:0] word);
+    int status;
+    slice_write(slice, bank, row, word, status);
+    check(status == ST_OK, $sformatf("slice %0d bucket write status %0d", slice, status));
+  endtask
+
+  task automatic slice_read(int slice, int bank, int row, output int status, output bit [127:0] word);
+    bit [31:0] none[$];
+    bit [31:0] data[$];
+    lookup_t   parity;
+    u_ring.request(slice, OP_READ, bucket_address(bank, row), none, 4, status, data);
+    word = {data[3], data[2], data[1], data[0]};
+    if (status == ST_OK) begin
+      parity = bucket_read_check(slice, bank, row);
+      if (parity.parity_error)
+        note_slice_error(slice, parity.first_error);
+    end
+  endtask
+
+  task automatic slice_read_check(int slice, int bank, int row);
+    int         status;
+    bit [127:0] word;
+    slice_read(slice, bank, row, status, word);
+    check(status == ST_OK, $sformatf("slice %0d bucket read status %0d", slice, status));
+    check(word == bucket[slice][bank][row],
+          $sformatf("slice %0d bank %0d row %0d read %032h, model %032h", slice, bank, row, word,
+                    bucket[slice][bank][row]));
+  endtask
+
+  task automatic node_write(int pointer, bit [63:0] word, output int status);
+    bit [31:0] words[$];
+    bit [31:0] data[$];
+    words.push_back(word[31:0]);
+    words.push_back(word[63:32]);
+    u_ring.request(WALKER, OP_WRITE, node_address(pointer), words, 0, status, data);
+    if (status == ST_OK)
+      node[pointer] = word;
+  endtask
+
+  task automatic node_write_ok(int pointer, bit [63:0] word);
+    int status;
+    node_write(pointer, word, status);
+    check(status == ST_OK, $sformatf("node %0d write status %0d", pointer, status));
+  endtask
+
+  task automatic node_read(int pointer, output int status, output bit [63:0] word);
+    bit [31:0] none[$];
+    bit [31:0] data[$];
+    u_ring.request(WALKER, OP_READ, node_address(pointer), none, 2, status, data);
+    word = {data[1], data[0]};
+    if (status == ST_OK)
+      note_node_read(11'(pointer));
+  endtask
+
+  task automatic node_read_check(int pointer);
+    int        status;
+    bit [63:0] word;
+    node_read(pointer, status, word);
+    check(status == ST_OK, $sformatf("node %0d read status %0d", pointer, status));
+    check(word == node[pointer], $sformatf("node %0d read %016h, model %016h", pointer, word, node[pointer]));
+  endtask
+
+  // Counters and first errors of every partition against the model
+  task automatic check_registers();
+    for (int s = 0; s < SLICES; s++) begin
+      reg_expect(s, 0, {16'h0, slice_parity_errors[s]}, "PARITY_ERRORS");
+      reg_expect(s, 1, slice_first_error[s], "FIRST_ERROR");
+    end
+    reg_expect(WALKER, 0, 32'h0, "STATUS");
+    reg_expect(WALKER, 1, {16'h0, walker_parity_errors}, "PARITY_ERRORS");
+    reg_expect(WALKER, 2, {16'h0, walker_limit_errors}, "LIMIT_ERRORS");
+    reg_expect(WALKER, 3, walker_first_error, "FIRST_ERROR");
+  endtask
+
+  task automatic clear_error_registers();
+    for (int s = 0; s < SLICES; s++) begin
+      reg_write(s, 0, 32'h1234);
+      reg_write(s, 1, 32'hFFFF_FFFF);
+    end
+    reg_write(WALKER, 1, 32'h1);
+    reg_write(WALKER, 2, 32'h0);
+    reg_write(WALKER, 3, 32'h8000_0000);
+    clear_registers();
+  endtask
+
+  // ==========================================================================
+  // Table contents
+  // ==========================================================================
+
+  int         next_node;
+  bit [10:0]  tree_root[$];
+  int         tree_size[$];
+  bit [19:0]  key_label [SLICES][$];
+  bit [11:0]  key_iface [SLICES][$];
+  bit [63:0]  failed_links;
+
+  function automatic bit [19:0] random_label();
+    return 20'($urandom_range(20'hFFFFF, 1));
+  endfunction
+
+  function automatic int alloc_node();
+    int pointer;
+    pointer   = next_node;
+    next_node = next_node + 1;
+    return pointer;
+  endfunction
+
+  // One tree from its links, with bypass links of -1 for none
+  task automatic add_tree(int links[$], int bypass_links[$], output bit [10:0] root);
+    int        pointers[$];
+    int        bypasses[$];
+    bit [63:0] word;
+    foreach (links[i])
+      pointers.push_back(alloc_node());
+    foreach (links[i])
+      bypasses.push_back(bypass_links[i] >= 0 ? alloc_node() : 0);
+    foreach (links[i]) begin
+      bit last;
+      last = i == links.size() - 1;
+      // The last node points back at the root, so a walk that goes past it shows
+      word = make_node(6'(links[i]), random_label(), last ? 11'(pointers[0]) : 11'(pointers[i + 1]),
+                       11'(bypasses[i]), last, bypass_links[i] >= 0);
+      node_write_ok(pointers[i], word);
+      if (bypass_links[i] >= 0) begin
+        // Unused fields of a bypass node hold values that must not matter
+        word = make_node(6'(bypass_links[i]), random_label(), 11'(pointers[0]), 11'(pointers[0]),
+                         $urandom_range(1), $urandom_range(1));
+        node_write_ok(bypasses[i], word);
+      end
+    end
+    root = 11'(pointers[0]);
+    tree_root.push_back(root);
+    tree_size.push_back(links.size());
+  endtask
+
+  task automatic add_random_tree(int branches, int failed_percent, int bypass_percent);
+    int        links[$];
+    int        bypass_links[$];
+    bit [10:0] root;
+    int        failed[$];
+    foreach (failed_links[l])
+      if (failed_links[l])
+        failed.push_back(l);
+    for (int i = 0; i < branches; i++) begin
+      if ($urandom_range(99) < failed_percent)
+        links.push_back(failed[$urandom_range(failed.size() - 1)]);
+      else
+        links.push_back($urandom_range(63));
+      if ($urandom_range(99) < bypass_percent)
+        bypass_links.push_back($urandom_range(99) < 25 ? failed[$urandom_range(failed.size() - 1)]
+                                                       : $urandom_range(63));
+      else
+        bypass_links.push_back(-1);
+    end
+    add_tree(links, bypass_links, root);
+  endtask
+
+  task automatic add_context(int slice, bit [19:0] label, bit [11:0] iface, bit [15:0] sublsp,
+                             bit [10:0] root, bit bad_parity);
+    place_t     place;
+    bit [127:0] word;
+    bit [63:0]  context_word;
+    // Spread contexts over the four banks, so that every row hash is used
+    place = find_place(slice, label, iface, $urandom_range(BANKS - 1));
+    if (!place.found || key_present(slice, label, iface))
+      return;
+    context_word = make_context(1'b1, label, iface, sublsp, root);
+    if (bad_parity)
+      context_word[63] = ~context_word[63];
+    word = bucket[slice][place.bank][place.row];
+    word[64 * place.half +: 64] = context_word;
+    slice_write_ok(slice, place.bank, place.row, word);
+    key_label[slice].push_back(label);
+    key_iface[slice].push_back(iface);
+  endtask
+
+  task automatic add_random_contexts(int per_slice);
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < per_slice; k++)
+        add_context(s, random_label(), 12'($urandom_range(4095)), 16'($urandom),
+                    tree_root[$urandom_range(tree_root.size() - 1)], 1'b0);
+  endtask
+
+  function automatic bit [63:0] hit_desc(int slice);
+    int k;
+    k = $urandom_range(key_label[slice].size() - 1);
+    return make_desc(key_label[slice][k], key_iface[slice][k], new_handle(slice));
+  endfunction
+
+  function automatic bit [63:0] miss_desc(int slice);
+    bit [19:0] label;
+    bit [11:0] iface;
+    do begin
+      label = random_label();
+      iface = 12'($urandom_range(4095));
+    end while (key_present(slice, label, iface));
+    return make_desc(label, iface, new_handle(slice));
+  endfunction
+
+  task automatic traffic(int per_slice, int hit_percent);
+    for (int i = 0; i < per_slice; i++)
+      for (int s = 0; s < SLICES; s++)
+        send(s, $urandom_range(99) < hit_percent && key_label[s].size() != 0 ? hit_desc(s) : miss_desc(s));
+  endtask
+
+  // Table lists of the bench, emptied when a core reset clears the tables
+  task automatic forget_tables();
+    for (int s = 0; s < SLICES; s++) begin
+      key_label[s].delete();
+      key_iface[s].delete();
+    end
+    tree_root.delete();
+    tree_size.delete();
+    next_node = 8;
+  endtask
+
+  // Common set-up of failed links, trees and contexts
+  task automatic standard_tables(int trees, int max_branches, int contexts);
+    failed_links = '0;
+    failed_links[5]  = 1'b1;
+    failed_links[9]  = 1'b1;
+    failed_links[17] = 1'b1;
+    failed_links[33] = 1'b1;
+    failed_links[40] = 1'b1;
+    set_fail_map(failed_links);
+    for (int t = 0; t < trees; t++)
+      add_random_tree(1 + $urandom_range(max_branches - 1), 30, 40);
+    add_random_contexts(contexts);
+  endtask
+
+  // ==========================================================================
+  // Reset tasks
+  // ==========================================================================
+
+  // Ready may not rise before a 16-cycle reset and the 256-cycle clear
+  task automatic wait_ready(longint rise_cycle, longint earliest, int limit);
+    while (!(ing_ready[0] === 1'b1 && ing_ready[1] === 1'b1 && ing_ready[2] === 1'b1 &&
+             ing_ready[3] === 1'b1) && cycle - rise_cycle < limit) begin
+      check(egr_valid === 1'b0, "egr_valid during reset or clear");
+      for (int s = 0; s < SLICES; s++)
+        check(ing_ready[s] !== 1'b1 || cycle >= earliest,
+              $sformatf("ing%0d_ready high %0d cycles before the clear can end", s, earliest - cycle));
+      @(negedge clk);
+    end
+    check(cycle - rise_cycle <= 300,
+          $sformatf("ingress ready %0d cycles after the reset, limit 300", cycle - rise_cycle));
+  endtask
+
+  task automatic power_up();
+    rst_n         = 1'b0;
+    ring_rst_n    = 1'b0;
+    fail_map      = '0;
+    scan_en       = 1'b0;
+    test_mode     = 1'b0;
+    scan_in       = '0;
+    failed_links  = '0;
+    next_node     = 8;
+    egress_mode   = 0;
+    egress_ready_percent = 100;
+    core_in_reset = 1'b1;
+    note_fail_map(0, '0);
+    clear_tables();
+    clear_registers();
+    repeat (20) @(negedge clk);
+    repeat (4) @(negedge ring_clk);
+    @(negedge clk);
+    rst_n      = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    monitors_on = 1'b1;
+    wait_ready(cycle, cycle + 256, 400);
+    core_in_reset = 1'b0;
+    wait_cycles(40);
+  endtask
+
+  // Core reset alone, with the checks of the reset and clear phases
+  task automatic core_reset(real low_ns, bit [63:0] held_desc, bit hold_desc, int slice_for_desc,
+                            output longint ready_cycle);
+    longint start;
+    longint rise;
+    set_hold(1'b1);
+    drop_queued();
+    @(negedge clk);
+    #(0.05);
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    start = cycle;
+    monitors_on_egress(1'b0);
+    #(low_ns);
+    rst_n = 1'b1;
+    @(negedge clk);
+    rise = cycle;
+
+    // Ports stop within the reset synchronizer and its register stages
+    while (cycle < start + 4)
+      @(negedge clk);
+    flush();
+    clear_tables();
+    clear_registers();
+    for (int s = 0; s < SLICES; s++)
+      check(ing_ready[s] === 1'b0, $sformatf("ing%0d_ready high in core reset", s));
+    if (hold_desc) begin
+      send(slice_for_desc, held_desc);
+    end
+    set_hold(1'b0);
+    wait_ready(rise, (rise > start + 16 ? rise : start + 16) + 256, 400);
+    ready_cycle   = cycle;
+    core_in_reset = 1'b0;
+    monitors_on_egress(1'b1);
+  endtask
+
+  task automatic monitors_on_egress(bit value);
+    if (value)
+      egress_mode = 0;
+    else
+      egress_mode = 2;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // One key in several places, the lowest-numbered candidate wins
+  task automatic duplicate_key(int slice, bit [19:0] label, bit [11:0] iface);
+    bit [31:0]  key;
+    bit [127:0] word;
+    int         row;
+    key = key_of(label, iface);
+    for (int b = BANKS - 1; b >= 1; b--) begin
+      row  = row_hash(b, key);
+      word = {make_context(1'b1, label, iface, 16'(16 * b + 1), tree_root[(2 * b + 1) % tree_root.size()]),
+              make_context(1'b1, label, iface, 16'(16 * b), tree_root[(2 * b) % tree_root.size()])};
+      if (b == 3)
+        word[63:0] = make_context(1'b1, label ^ 20'h1, iface, 16'h3, tree_root[0]);
+      slice_write_ok(slice, b, row, word);
+    end
+    for (int i = 0; i < 3; i++)
+      send(slice, make_desc(label, iface, new_handle(slice)));
+    drain(500);
+    row  = row_hash(1, key);
+    word = bucket[slice][1][row];
+    word[63:0] = make_context(1'b0, label, iface, 16'h0, 11'h0);
+    slice_write_ok(slice, 1, row, word);
+    for (int i = 0; i < 3; i++)
+      send(slice, make_desc(label, iface, new_handle(slice)));
+    drain(500);
+  endtask
+
+  task automatic run_smoke();
+    standard_tables(6, 4, 4);
+    duplicate_key(1, 20'h0D0D0, 12'h0D0);
+    duplicate_key(3, 20'h0E0E0, 12'h0E0);
+    set_valid_percent(30);
+    traffic(12, 80);
+    drain(5000);
+    for (int s = 0; s < SLICES; s++)
+      slice_read_check(s, s, 7);
+    node_read_check(tree_root[0]);
+  endtask
+
+  task automatic run_workload();
+    int     per_slice;
+    longint cycles;
+    real    figure;
+    standard_tables(24, 8, 16);
+    per_slice = 1100;
+    traffic(per_slice, 85);
+
+    // Window opens once the walker is busy and closes before the queues run dry
+    while (packets_done < 60)
+      @(negedge clk);
+    timing_check   = 1'b1;
+    fairness_check = 1'b1;
+    for (int phase = 0; queued() + outstanding() > 64; phase++) begin
+      wait_cycles(997);
+      if (queued() + outstanding() > 64) begin
+        bit [63:0] map;
+        map = failed_links;
+        map[$urandom_range(63)] = 1'b1;
+        if (phase % 2 == 1)
+          map = failed_links;
+        set_fail_map(map);
+      end
+    end
+    timing_check   = 1'b0;
+    fairness_check = 1'b0;
+    cycles = last_transfer - window_start;
+    check(cycles >= 10000, $sformatf("workload window of %0d cycles, needs 10000", cycles));
+    figure = cycles > 0 ? real'(window_slots) / real'(cycles) : 0.0;
+    $display("FIGURE walk_reads_per_cycle %0.4f", figure);
+    $display("FIGURE cycles %0d", cycles);
+    drain(20000);
+  endtask
+
+  task automatic run_latency();
+    standard_tables(8, 4, 6);
+    latency_check = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      int slice;
+      slice = i % 4;
+      send(slice, i % 5 == 4 ? miss_desc(slice) : hit_desc(slice));
+      drain(200);
+      wait_cycles(12);
+    end
+    latency_check = 1'b0;
+    check(latency_count >= 40, "latency run measured too few packets");
+    $display("FIGURE first_copy_latency_cycles %0d", latency_max);
+  endtask
+
+  task automatic run_burst();
+    longint start;
+    longint accepted;
+    real    figure;
+    bit     seen_full;
+    standard_tables(2, 2, 2);
+
+    // Fill slice 0 against a stalled egress
+    egress_mode = 2;
+    for (int i = 0; i < 120; i++)
+      send(0, miss_desc(0));
+    seen_full = 1'b0;
+    repeat (300) begin
+      @(negedge clk);
+      if (ing_ready[0] === 1'b0)
+        seen_full = 1'b1;
+    end
+    check(seen_full, "slice 0 queue never full against a stalled egress");
+    egress_mode = 0;
+    drain(2000);
+
+    // Back-to-back misses to slice 0 alone
+    for (int i = 0; i < 1500; i++)
+      send(0, miss_desc(0));
+    wait_cycles(100);
+    start    = cycle;
+    accepted = packets_accepted[0];
+    wait_cycles(1200);
+    figure = real'(packets_accepted[0] - accepted) / real'(cycle - start);
+    $display("FIGURE slice_lookups_per_cycle %0.4f", figure);
+    drain(3000);
+
+    // All slices at once
+    fairness_check = 1'b1;
+    traffic(400, 0);
+    drain(6000);
+    fairness_check = 1'b0;
+  endtask
+
+  // Single packet whose second branch turns bypassed with the new map
+  task automatic snapshot_case(int offset, bit [10:0] root, int slice, bit [19:0] label,
+                               bit [11:0] iface, bit [63:0] old_map, bit [63:0] new_map);
+    longint    accept_edge;
+    longint    done_before;
+    set_fail_map(old_map);
+    wait_cycles(10);
+    done_before = packets_done;
+    send(slice, make_desc(label, iface, new_handle(slice)));
+    while (pending[slice].size() == 0)
+      @(negedge clk);
+    accept_edge = pending[slice][$].accept_edge;
+    while (cycle + 1 < accept_edge + offset)
+      @(negedge clk);
+    set_fail_map(new_map);
+    drain(200);
+    check(packets_done == done_before + 1, "snapshot case packet missing");
+    wait_cycles(10);
+  endtask
+
+  task automatic run_bypass();
+    int        links[$];
+    int        bypass_links[$];
+    bit [10:0] root;
+    bit [63:0] map;
+    standard_tables(16, 8, 8);
+
+    // Middle and last branches bypassed, then single-branch trees
+    links = '{1, 5, 2, 9};
+    bypass_links = '{-1, 7, -1, 11};
+    add_tree(links, bypass_links, root);
+    add_context(0, 20'h11111, 12'h001, 16'h0101, root, 1'b0);
+    links = '{9};
+    bypass_links = '{12};
+    add_tree(links, bypass_links, root);
+    add_context(1, 20'h22222, 12'h002, 16'h0202, root, 1'b0);
+    links = '{3};
+    bypass_links = '{14};
+    add_tree(links, bypass_links, root);
+    add_context(2, 20'h33333, 12'h003, 16'h0303, root, 1'b0);
+
+    // Double failure and failed branches without bypass
+    links = '{5, 17, 40, 9};
+    bypass_links = '{33, -1, -1, 17};
+    add_tree(links, bypass_links, root);
+    add_context(3, 20'h44444, 12'h004, 16'h0404, root, 1'b0);
+
+    for (int i = 0; i < 6; i++) begin
+      send(0, make_desc(20'h11111, 12'h001, new_handle(0)));
+      send(1, make_desc(20'h22222, 12'h002, new_handle(1)));
+      send(2, make_desc(20'h33333, 12'h003, new_handle(2)));
+      send(3, make_desc(20'h44444, 12'h004, new_handle(3)));
+    end
+    drain(2000);
+
+    // Map timing against the root read of a single tree
+    links = '{1, 2, 3};
+    bypass_links = '{-1, 20, -1};
+    add_tree(links, bypass_links, root);
+    add_context(0, 20'h55555, 12'h005, 16'h0505, root, 1'b0);
+    map = failed_links;
+    map[2] = 1'b1;
+    for (int offset = 0; offset < 9; offset++) begin
+      snapshot_case(offset, root, 0, 20'h55555, 12'h005, failed_links, map);
+      check(snapshot_ok(), $sformatf("fail_map change at offset %0d: snapshot not taken 2 cycles before the root read", offset));
+      snapshot_case(offset, root, 0, 20'h55555, 12'h005, map, failed_links);
+      check(snapshot_ok(), $sformatf("fail_map clear at offset %0d: snapshot not taken 2 cycles before the root read", offset));
+    end
+    set_fail_map(failed_links);
+
+    // Map changes between and during walks under full traffic
+    traffic(300, 85);
+    while (queued() + outstanding() > 20) begin
+      wait_cycles($urandom_range(40, 1));
+      map = failed_links;
+      for (int b = 0; b < 4; b++)
+        map[$urandom_range(63)] = $urandom_range(1);
+      set_fail_map(map);
+    end
+    set_fail_map(failed_links);
+    drain(6000);
+
+    // Egress stalls that land on a pending bypass copy
+    links = '{1, 2, 3, 4, 6, 7, 8, 5, 10, 11, 12, 9};
+    bypass_links = '{-1, -1, -1, -1, -1, -1, -1, 13, -1, -1, -1, 15};
+    add_tree(links, bypass_links, root);
+    add_context(1, 20'h66666, 12'h006, 16'h0606, root, 1'b0);
+    for (int offset = 0; offset < 16; offset++) begin
+      send(1, make_desc(20'h66666, 12'h006, new_handle(1)));
+      wait_cycles(8 + offset);
+      egress_mode = 2;
+      wait_cycles(6 + offset % 5);
+      egress_mode = 0;
+      drain(300);
+    end
+  endtask
+
+  // The last packet used the map sampled 2 cycles before its root read
+  function automatic bit snapshot_ok();
+    walk_result expected;
+    longint     root_edge;
+    if (last_done_walk == null)
+      return 1'b0;
+    root_edge = last_done_visible - 2 - (last_done_walk.copies[0].bypass ? 1 : 0);
+    expected  = walk(last_done_look.hit, last_done_look.root, last_done_look.sublsp, last_done_handle,
+                     map_value[map_index_at(root_edge - 2)]);
+    if (expected.copies.size() != last_done_walk.copies.size())
+      return 1'b0;
+    foreach (expected.copies[i])
+      if (expected.copies[i].desc != last_done_walk.copies[i].desc)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic run_backpressure();
+    standard_tables(16, 8, 10);
+    egress_mode = 1;
+    egress_ready_percent = 50;
+    traffic(150, 85);
+    drain(20000);
+    egress_ready_percent = 15;
+    traffic(100, 85);
+    wait_cycles(600);
+    egress_mode = 2;
+    wait_cycles(700);
+    egress_mode = 1;
+    egress_ready_percent = 90;
+    drain(30000);
+    egress_mode = 1;
+    for (int i = 0; i < 40; i++) begin
+      egress_ready_percent = $urandom_range(100);
+      traffic(5, 80);
+      wait_cycles($urandom_range(60, 5));
+    end
+    egress_ready_percent = 60;
+    drain(20000);
+    egress_mode = 0;
+  endtask
+
+  task automatic run_ring();
+    int         status;
+    bit [31:0]  value;
+    bit [31:0]  words[$];
+    bit [31:0]  none[$];
+    bit [31:0]  data[$];
+    bit [127:0] bucket_word;
+    bit [63:0]  node_word;
+    bit [10:0]  root;
+    int         links[$];
+    int         bypass_links[$];
+    bit [63:0]  context_word;
+
+    // Reset values and register space of every partition
+    for (int t = 0; t < 5; t++)
+      for (int index = 0; index < 6; index++)
+        reg_expect(t, index, 32'h0, "reset value");
+    reg_expect(TOP, 0, 32'h0, "top STATUS");
+    reg_write(0, 7, 32'hFFFF_FFFF);
+    reg_expect(0, 7, 32'h0, "unlisted register");
+    reg_write(WALKER, 0, 32'h1);
+    reg_expect(WALKER, 0, 32'h0, "walker STATUS");
+    reg_expect(2, 14'h0010, 32'h0, "register with address bits 12:4 set");
+
+    // Table words of every bank of every partition
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < BANKS; b++) begin
+        bucket_word = {make_context(1'b0, random_label(), 12'(s), 16'(b), 11'(s + b)),
+                       make_context(1'b0, random_label(), 12'(b), 16'(s), 11'(s * b))};
+        slice_write_ok(s, b, 17 * b + s, bucket_word);
+        slice_read_check(s, b, 17 * b + s);
+      end
+    for (int p = 0; p < 16; p++) begin
+      node_word = make_node(6'(p), random_label(), 11'(p), 11'(p), 1'b0, 1'b0);
+      node_write_ok(100 + p, node_word);
+    end
+    for (int p = 0; p < 16; p++)
+      node_read_check(100 + p);
+
+    // Fixed address bits not 0: reads 0, writes ignored
+    u_ring.request(1, OP_READ, 14'h2400 | 14'(17 + 1), none, 4, status, data);
+    check(status == ST_OK && data[0] == 0 && data[1] == 0 && data[2] == 0 && data[3] == 0,
+          "slice table address with bit 10 set does not read 0");
+    words = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    u_ring.request(1, OP_WRITE, 14'h2400 | 14'(17 + 1), words, 0, status, data);
+    check(status == ST_OK, "slice table write with bit 10 set not answered OK");
+    slice_read_check(1, 1, 18);
+    u_ring.request(WALKER, OP_READ, 14'h3000 | 14'(100), none, 2, status, data);
+    check(status == ST_OK && data[0] == 0 && data[1] == 0, "node address with bit 12 set does not read 0");
+    node_read_check(100);
+
+    // Parity errors in contexts and nodes
+    standard_tables(4, 4, 2);
+    links = '{3, 4, 6};
+    bypass_links = '{-1, -1, -1};
+    add_tree(links, bypass_links, root);
+    node_word = node[root + 1];
+    node_word[40] = ~node_word[40];
+    node_write_ok(root + 1, node_word);
+    add_context(2, 20'h0ABCD, 12'h0A1, 16'hBEEF, root, 1'b1);
+    add_context(2, 20'h0ABCE, 12'h0A1, 16'hBEF0, root, 1'b0);
+    for (int i = 0; i < 3; i++)
+      send(2, make_desc(20'h0ABCD, 12'h0A1, new_handle(2)));
+    drain(500);
+    u_ring.idle(40);
+    check_registers();
+    clear_error_registers();
+    check_registers();
+    node_read_check(root + 1);
+    for (int b = 0; b < BANKS; b++)
+      for (int r = 0; r < ROWS; r++)
+        if (!parity_good(bucket[2][b][r][63:0]) || !parity_good(bucket[2][b][r][127:64]))
+          slice_read_check(2, b, r);
+    u_ring.idle(40);
+    check_registers();
+    clear_error_registers();
+
+    // Overrun: a second request before the first is answered
+    words = '{32'h0};
+    u_ring.start_request(WALKER, OP_READ, 14'h2, none);
+    u_ring.send_frame('{u_ring.header(0, OP_READ, 1, 14'h0)}, 1);
+    u_ring.finish_request(WALKER, 14'h2, 1, status, data);
+    check(status == ST_OK, "first of two requests not answered OK");
+    u_ring.start_request(0, OP_READ, 14'h0, none);
+    u_ring.send_frame('{u_ring.header(0, OP_WRITE, WALKER, 14'h2), 32'h0}, 1);
+    u_ring.finish_request(0, 14'h0, 1, status, data);
+    check(status == ST_OK, "first of two requests not answered OK");
+    u_ring.expect_silence(60);
+    check_registers();
+    reg_read(TOP, 0, value);
+    check(value[1] == 1'b1, "overrun bit not set");
+    reg_write(TOP, 0, 32'h2);
+    reg_expect(TOP, 0, 32'h0, "top STATUS after clearing overrun");
+
+    // Framing errors
+    u_ring.send_frame('{u_ring.header(0, OP_READ, 0, 14'h0), 32'h0}, 1);
+    u_ring.expect_silence(40);
+    reg_read(TOP, 0, value);
+    check(value[2] == 1'b1, "framing-error bit not set by a long read");
+    reg_write(TOP, 0, 32'h4);
+    reg_expect(TOP, 0, 32'h0, "top STATUS after clearing framing error");
+    u_ring.send_frame('{u_ring.header(0, OP_WRITE, 3, bucket_address(0, 1)), 32'h1, 32'h2, 32'h3}, 1);
+    u_ring.expect_silence(40);
+    reg_read(TOP, 0, value);
+    check(value[2] == 1'b1, "framing-error bit not set by a short table write");
+    slice_read_check(3, 0, 1);
+    reg_write(TOP, 0, 32'h7);
+    reg_expect(TOP, 0, 32'h0, "top STATUS after clearing");
+
+    // Targets 6 and 7
+    u_ring.request(6, OP_READ, 14'h0, none, 1, status, data);
+    check(status == ST_BAD, $sformatf("target 6 read status %0d", status));
+    words = '{32'h5};
+    u_ring.request(7, OP_WRITE, 14'h0, words, 0, status, data);
+    check(status == ST_BAD, $sformatf("target 7 write status %0d", status));
+
+    // Hop counts of forwarded frames
+    for (int hop = 0; hop < 16; hop++) begin
+      u_ring.send_frame('{u_ring.header(hop, 2, 1, 14'h5), 32'hA5A5_0000 | hop}, 0);
+      u_ring.send_frame('{u_ring.header(hop, 3, 4, 14'h0)}, 0);
+      if (hop != 0) begin
+        u_ring.send_frame('{u_ring.header(hop, OP_READ, 2, 14'h1)}, 0);
+        u_ring.send_frame('{u_ring.header(hop, OP_WRITE, 4, 14'h2001), 32'h1, 32'h2}, 0);
+      end
+    end
+    u_ring.idle(20);
+
+    // Responses meeting forwarded frames
+    for (int offset = 0; offset < 14; offset++) begin
+      u_ring.start_request(offset % 2 == 0 ? 0 : WALKER, OP_READ, 14'h1, none);
+      u_ring.idle(offset);
+      u_ring.send_frame('{u_ring.header(2, OP_WRITE, 1, 14'h0), 32'h1111, 32'h2222}, 0);
+      u_ring.send_frame('{u_ring.header(1, 2, 0, 14'h3)}, 0);
+      u_ring.finish_request(offset % 2 == 0 ? 0 : WALKER, 14'h1, 1, status, data);
+      check(status == ST_OK, "register read status with forwarded traffic");
+      u_ring.idle(12);
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      u_ring.start_request(3, OP_READ, bucket_address(0, 1), none);
+      u_ring.idle(offset);
+      u_ring.send_frame('{u_ring.header(9, 3, 0, 14'h0)}, 0);
+      u_ring.finish_request(3, bucket_address(0, 1), 4, status, data);
+      check(status == ST_OK, "table read status with forwarded traffic");
+      u_ring.idle(12);
+    end
+    check_registers();
+  endtask
+
+  task automatic run_collide();
+    int         status;
+    bit [63:0]  node_word;
+    bit [127:0] bucket_word;
+    int         links[$];
+    int         bypass_links[$];
+    bit [10:0]  root;
+    lookup_t    old_result;
+    lookup_t    new_result;
+    bit [63:0]  desc;
+    place_t     place;
+    standard_tables(6, 16, 8);
+    for (int t = 0; t < 4; t++)
+      add_random_tree(24, 10, 20);
+    add_random_contexts(6);
+
+    // Identical rewrites and reads while the walks run
+    traffic(260, 95);
+    while (queued() + outstanding() > 30) begin
+      int pointer;
+      pointer = 8 + $urandom_range(next_node - 9);
+      case ($urandom_range(3))
+        0: node_write_ok(pointer, node[pointer]);
+        1: node_read_check(pointer);
+        2: begin
+          int s;
+          int b;
+          int r;
+          s = $urandom_range(3);
+          b = $urandom_range(3);
+          r = $urandom_range(255);
+          slice_write_ok(s, b, r, bucket[s][b][r]);
+        end
+        default: slice_read_check($urandom_range(3), $urandom_range(3), $urandom_range(255));
+      endcase
+    end
+    drain(20000);
+
+    // A new context while its key streams in
+    desc = miss_desc(0);
+    place = find_place(0, desc[19:0], desc[31:20]);
+    bucket_word = bucket[0][place.bank][place.row];
+    bucket_word[64 * place.half +: 64] = make_context(1'b1, desc[19:0], desc[31:20], 16'h7777, tree_root[0]);
+    old_result = lookup(0, desc);
+    begin
+      bit [127:0] saved;
+      saved = bucket[0][place.bank][place.row];
+      bucket[0][place.bank][place.row] = bucket_word;
+      new_result = lookup(0, desc);
+      bucket[0][place.bank][place.row] = saved;
+    end
+    u_ing0.valid_percent = 100;
+    for (int i = 0; i < 200; i++)
+      send_either(0, {new_handle(0), desc[31:0]}, new_result);
+    wait_cycles(30);
+    slice_write_ok(0, place.bank, place.row, bucket_word);
+    drain(4000);
+    for (int i = 0; i < 10; i++)
+      send(0, {new_handle(0), desc[31:0]});
+    drain(1000);
+
+    // A changed node between walks
+    node_word = node[tree_root[0]];
+    node_word[25:6] = random_label();
+    node_word = with_parity(node_word);
+    node_write_ok(tree_root[0], node_word);
+    for (int i = 0; i < 10; i++)
+      send(0, {new_handle(0), desc[31:0]});
+    drain(1000);
+    check_registers();
+  endtask
+
+  task automatic run_core_reset();
+    longint     ready_cycle;
+    int         status;
+    bit [31:0]  value;
+    bit [31:0]  none[$];
+    bit [31:0]  data[$];
+    bit [127:0] word;
+    bit [127:0] read_word;
+    bit [63:0]  node_word;
+    real        reference_ns;
+    real        start_ns;
+    int         outcome [4];
+
+    standard_tables(8, 6, 6);
+    traffic(200, 85);
+    wait_cycles(300);
+
+    // Long core reset in mid-traffic, with ring traffic during it
+    fork
+      core_reset(60.0, 64'h0, 1'b0, 0, ready_cycle);
+      begin
+        u_ring.idle(3);
+        u_ring.send_frame('{u_ring.header(3, OP_READ, 1, 14'h0), 32'h1}, 0);
+        u_ring.request(1, OP_READ, 14'h0, none, 1, status, data);
+        check(status == ST_BUSY, $sformatf("request during core reset answered %0d", status));
+        reg_read(TOP, 0, value);
+        check(value[0] == 1'b1, "core busy not set during reset");
+        u_ring.send_frame('{u_ring.header(1, 2, 1, 14'h0)}, 0);
+        u_ring.idle(60);
+        word = {make_context(1'b1, 20'h12345, 12'h001, 16'h1, 11'h10), 64'h0};
+        slice_write(2, 1, 9, word, status);
+        check(status == ST_BUSY, $sformatf("write during table clear answered %0d", status));
+        reg_read(TOP, 0, value);
+        check(value[0] == 1'b1, "core busy not set during table clear");
+      end
+    join
+    drain(200);
+    u_ring.idle(10);
+    reg_read(TOP, 0, value);
+    check(value[0] == 1'b0, "core busy set after the clear");
+    slice_read_check(2, 1, 9);
+    for (int s = 0; s < SLICES; s++)
+      slice_read_check(s, 3 - s, 5 * s);
+    node_read_check(tree_root[0]);
+    node_read_check(tree_root[1]);
+    check_registers();
+
+    // Tables cleared, so traffic misses until reloaded
+    forget_tables();
+    traffic(20, 0);
+    drain(1000);
+
+    // Short pulse, with a descriptor and a ring write in the first cycle after the clear
+    standard_tables(4, 4, 4);
+    traffic(100, 85);
+    wait_cycles(150);
+    fork
+      core_reset(0.3, miss_desc(0), 1'b1, 0, ready_cycle);
+      begin
+        wait (core_in_reset == 1'b1);
+        wait (ing_ready[0] === 1'b1 && core_in_reset == 1'b0);
+        word = {64'h0, make_context(1'b1, 20'h54321, 12'h002, 16'h2, 11'h10)};
+        slice_write(0, 2, 3, word, status);
+        check(status == ST_OK || status == ST_BUSY, $sformatf("write after the clear answered %0d", status));
+      end
+    join
+    drain(400);
+    slice_read_check(0, 2, 3);
+
+    // Credits after the short pulse, under back-pressure
+    forget_tables();
+    standard_tables(4, 6, 4);
+    egress_mode = 1;
+    egress_ready_percent = 40;
+    traffic(150, 90);
+    drain(8000);
+    egress_mode = 0;
+
+    // Core reset against each phase of a ring read
+    word = {make_context(1'b1, 20'hAAAAA, 12'h0AA, 16'hAAAA, 11'h2AA),
+            make_context(1'b1, 20'h55555, 12'h055, 16'h5555, 11'h555)};
+    slice_write_ok(1, 2, 77, word);
+    start_ns = $realtime;
+    slice_read(1, 2, 77, status, read_word);
+    reference_ns = $realtime - start_ns;
+    check(status == ST_OK && read_word == word, "reference table read");
+    foreach (outcome[i])
+      outcome[i] = 0;
+    for (int step = 0; step < 36; step++) begin
+      slice_write_ok(1, 2, 77, word);
+      u_ring.idle(2);
+      fork
+        begin
+          slice_read(1, 2, 77, status, read_word);
+        end
+        begin
+          #(reference_ns * step / 32.0);
+          core_reset(2.0, 64'h0, 1'b0, 0, ready_cycle);
+        end
+      join
+      outcome[status & 3]++;
+      case (status)
+        ST_OK:    check(read_word == word, $sformatf("read answered OK with %032h at reset step %0d", read_word, step));
+        ST_ABORT: for (int beat = 0; beat < 4; beat++)
+                    check(read_word[32 * beat +: 32] == 0 || read_word[32 * beat +: 32] == word[32 * beat +: 32],
+                          $sformatf("aborted read carries %08h in beat %0d", read_word[32 * beat +: 32], beat));
+        ST_BUSY:  check(read_word == 0, "busy read carries data");
+        default:  fail($sformatf("read answered %0d at reset step %0d", status, step));
+      endcase
+      u_ring.idle(20);
+    end
+    $display("core reset against a ring read: %0d OK, %0d BUSY, %0d ABORTED", outcome[0], outcome[1], outcome[2]);
+    check(outcome[ST_ABORT] > 0, "no core reset met a request in the core");
+    slice_read_check(1, 2, 77);
+    check_registers();
+
+    // Traffic after the sweep
+    forget_tables();
+    standard_tables(4, 6, 4);
+    egress_mode = 1;
+    egress_ready_percent = 60;
+    traffic(100, 90);
+    drain(8000);
+    egress_mode = 0;
+    check_registers();
+  endtask
+
+  task automatic run_ring_reset();
+    int         status;
+    bit [31:0]  none[$];
+    bit [31:0]  data[$];
+    bit [127:0] word;
+    bit [31:0]  frame[$];
+    standard_tables(6, 4, 6);
+    traffic(300, 85);
+    wait_cycles(200);
+
+    // Ring reset while frames are forwarded and copies flow
+    u_ring.send_frame('{u_ring.header(4, OP_READ, 1, 14'h0), 32'h1, 32'h2, 32'h3, 32'h4, 32'h5, 32'h6, 32'h7}, 0);
+    u_ring.idle(2);
+    ring_rst_n = 1'b0;
+    u_ring.idle(5);
+    ring_rst_n = 1'b1;
+    u_ring.idle(8);
+    reg_expect(TOP, 0, 32'h0, "top STATUS after ring reset");
+
+    // Ring reset in mid-frame, the tail must never act as a header
+    frame = '{u_ring.header(0, OP_WRITE, 1, bucket_address(1, 4)), 32'h1, 32'h2,
+              u_ring.header(0, OP_READ, 0, 14'h0), u_ring.header(0, OP_READ, 0, 14'h0),
+              u_ring.header(3, OP_READ, 2, 14'h0), u_ring.header(0, OP_READ, TOP, 14'h0),
+              u_ring.header(0, OP_READ, 0, 14'h0), u_ring.header(0, OP_READ, 1, 14'h0)};
+    fork
+      u_ring.send_frame(frame, 1);
+      begin
+        u_ring.idle(3);
+        ring_rst_n = 1'b0;
+        u_ring.idle(2);
+        ring_rst_n = 1'b1;
+      end
+    join
+    u_ring.expect_silence(60);
+    slice_read_check(1, 1, 4);
+    reg_expect(TOP, 0, 32'h0, "top STATUS after a cut frame");
+
+    // Request already in the core when the ring resets, two cycles before its response
+    word = {make_context(1'b1, 20'h0FACE, 12'h00F, 16'hFACE, tree_root[0]), 64'h0};
+    begin
+      bit [31:0] words[$];
+      longint    frame_end;
+      int        answer;
+      for (int beat = 0; beat < 4; beat++)
+        words.push_back(word[32 * beat +: 32]);
+      u_ring.start_request(3, OP_WRITE, bucket_address(2, 201), words);
+      frame_end = ring_cycle;
+      u_ring.finish_request(3, bucket_address(2, 201), 0, status, data);
+      check(status == ST_OK, "reference table write");
+      bucket[3][2][201] = word;
+      answer = int'(u_ring.response_start - frame_end);
+      u_ring.idle(10);
+      u_ring.start_request(3, OP_WRITE, bucket_address(2, 200), words);
+      u_ring.idle(answer - 2);
+      ring_rst_n = 1'b0;
+      u_ring.idle(3);
+      ring_rst_n = 1'b1;
+      bucket[3][2][200] = word;
+    end
+    u_ring.expect_silence(40);
+    slice_read_check(3, 2, 200);
+
+    // A request in the first cycle after the reset
+    ring_rst_n = 1'b0;
+    u_ring.idle(3);
+    ring_rst_n = 1'b1;
+    u_ring.idle(1);
+    reg_expect(TOP, 0, 32'h0, "top STATUS in the first cycle after ring reset");
+    drain(10000);
+    check_registers();
+  endtask
+
+  task automatic run_limit();
+    int        links[$];
+    int        bypass_links[$];
+    bit [10:0] root;
+    bit [10:0] a;
+    bit [10:0] b;
+    bit [10:0] c;
+    longint    copies_before;
+    standard_tables(2, 2, 1);
+
+    // Looping list of three nodes
+    a = 11'(alloc_node());
+    b = 11'(alloc_node());
+    c = 11'(alloc_node());
+    node_write_ok(a, make_node(6'd1, 20'hA0001, b, 11'h0, 1'b0, 1'b0));
+    node_write_ok(b, make_node(6'd2, 20'hA0002, c, 11'h0, 1'b0, 1'b0));
+    node_write_ok(c, make_node(6'd3, 20'hA0003, a, 11'h0, 1'b0, 1'b0));
+    add_context(0, 20'h0100A, 12'h00A, 16'h0A0A, a, 1'b0);
+    copies_before = copies_seen;
+    send(0, make_desc(20'h0100A, 12'h00A, new_handle(0)));
+    drain(5000);
+    check(copies_seen - copies_before == WALK_LIMIT,
+          $sformatf("looping list gave %0d copies", copies_seen - copies_before));
+    u_ring.idle(30);
+    check_registers();
+    clear_error_registers();
+
+    // Eight branches under long back-pressure
+    links = '{1, 2, 3, 4, 6, 7, 8, 10};
+    bypass_links = '{-1, -1, -1, -1, -1, -1, -1, -1};
+    add_tree(links, bypass_links, root);
+    add_context(1, 20'h0100B, 12'h00B, 16'h0B0B, root, 1'b0);
+    egress_mode = 2;
+    send(1, make_desc(20'h0100B, 12'h00B, new_handle(1)));
+    wait_cycles(2200);
+    egress_mode = 0;
+    drain(500);
+
+    // Over 1,024 branches sharing one bypass node, whose own link has failed too
+    begin
+      bit [10:0] first;
+      bit [10:0] bypass_node;
+      int        count;
+      bit [63:0] map;
+      count  = 1030;
+      bypass_node = 11'(alloc_node());
+      node_write_ok(bypass_node, make_node(6'd21, 20'hBEEF1, bypass_node, bypass_node, 1'b0, 1'b1));
+      first = 11'(next_node);
+      for (int i = 0; i < count; i++) begin
+        bit [10:0] here;
+        here = 11'(alloc_node());
+        node_write_ok(here, make_node(6'd20, 20'(i + 1), here + 11'd1, bypass_node, i == count - 1, 1'b1));
+      end
+      map = failed_links;
+      map[20] = 1'b1;
+      map[21] = 1'b1;
+      set_fail_map(map);
+      add_context(2, 20'h0100C, 12'h00C, 16'h0C0C, first, 1'b0);
+      copies_before = copies_seen;
+      send(2, make_desc(20'h0100C, 12'h00C, new_handle(2)));
+      drain(5000);
+      check(copies_seen - copies_before == count,
+            $sformatf("bypass_node-bypass tree gave %0d copies, expected %0d", copies_seen - copies_before, count));
+    end
+    u_ring.idle(30);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Sequence and verdict
+  // ==========================================================================
+
+  initial begin
+    cycle      = 0;
+    ring_cycle = 0;
+    errors     = 0;
+    #(1.0);
+    power_up();
+    $display("test %s, clk %0.3f ns, ring_clk %0.3f ns", test_name, period_ns, ring_period_ns);
+    case (test_name)
+      "smoke":        run_smoke();
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "burst":        run_burst();
+      "bypass":       run_bypass();
+      "backpressure": run_backpressure();
+      "ring":         run_ring();
+      "collide":      run_collide();
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      "limit":        run_limit();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain(20000);
+    u_ring.idle(40);
+    for (int p = 0; p < SOURCES; p++) begin
+      check(u_ring.events_seen[p] <= error_events[p],
+            $sformatf("%0d event frames for source %0d, %0d errors", u_ring.events_seen[p], p, error_events[p]));
+      check(error_events[p] == 0 || u_ring.events_seen[p] > 0,
+            $sformatf("no event frame for %0d errors of source %0d", error_events[p], p));
+    end
+    $display("packets %0d, copies %0d, ring words forwarded %0d, cycles %0d",
+             packets_done, copies_seen, u_ring.forwarded_words, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", errors, first_failure);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(150_000.0);
+    if (errors != 0)
+      $display("BENCH FAIL watchdog after %0d cycles in test %s, first: %s", cycle, test_name, first_failure);
+    else
+      $display("BENCH FAIL watchdog after %0d cycles in test %s", cycle, test_name);
+    $finish;
+  end
+
+endmodule
