@@ -1,0 +1,165 @@
+# ============================================================================
+# tests.mk
+# Scan shift simulation and four-state reset check
+# ============================================================================
+
+# The root Makefile includes this file after tools/tools.mk. It takes BUILD,
+# LEVELS and RTL_p2mp_top from the Makefile and PNR, PYTHON and SIM_TOOL from
+# tools.mk. The checks take seconds, so they run on every call and keep no
+# stamps.
+
+-include tools/poppy_reset.mk
+
+CHECK_THREADS ?= 4
+CHECK_SEED    ?= 1
+SCAN_BUILD    := $(BUILD)/scan
+RESET_BUILD   := $(BUILD)/reset
+KIT_VERILOG   := $(FLOW_HOME)/platforms/asap7/verilog
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+
+SCAN_MACROS := $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
+
+# Netlists of each level's run, its own first
+SCAN_NETLISTS_lsp_slice   := lsp_slice
+SCAN_NETLISTS_repl_walker := repl_walker
+SCAN_NETLISTS_p2mp_top    := p2mp_top lsp_slice repl_walker
+
+# Chains 4P+K of the top run through chain K of partition P.
+SCAN_BLOCKS_p2mp_top := lsp_slice,lsp_slice,lsp_slice,lsp_slice,repl_walker
+SCAN_CLOCKS_p2mp_top := clk,ring_clk
+SCAN_RESETS_p2mp_top := rst_n,ring_rst_n
+
+scan_option = $(if $(SCAN_$(1)_$(2)),--$(3) $(SCAN_$(1)_$(2)))
+
+# $(call scan_netlists,LEVEL,DIR): writes DIR/NAME.v from each placed database
+define scan_netlists
+	@mkdir -p $(2)
+	@for level in $(SCAN_NETLISTS_$(1)); do \
+	  test -f $(BUILD)/$$level/3_place.odb || { echo "$(BUILD)/$$level/3_place.odb is missing"; exit 1; }; \
+	  LAYOUT_DB=$(BUILD)/$$level/3_place.odb NETLIST_OUT=$(2)/$$level.v \
+	    $(PNR) tests/scan/write_netlist.tcl > $(2)/write_$$level.log 2>&1 \
+	    || { tail -n 20 $(2)/write_$$level.log; echo "netlist of $$level not written"; exit 1; }; \
+	done
+endef
+
+# $(call scan_run,LEVEL,DIR): bench, models and simulation of DIR/*.v
+define scan_run
+	$(if $(value check_sim),,$(error check_sim is not set, see tools/poppy_reset.mk))
+	@$(PYTHON) tests/scan/cell_models.py --models $(KIT_VERILOG)/stdcell --output $(2)/cells.v \
+	  $(foreach level,$(SCAN_NETLISTS_$(1)),$(2)/$(level).v)
+	@$(PYTHON) tests/scan/scan_bench.py --level $(1) --output $(2) --seed $(CHECK_SEED) \
+	  $(foreach level,$(SCAN_NETLISTS_$(1)),--report $(level)=$(BUILD)/$(level)/2_3_stitch.log) \
+	  $(call scan_option,BLOCKS,$(1),blocks) $(call scan_option,CLOCKS,$(1),clocks) $(call scan_option,RESETS,$(1),resets) \
+	  $(foreach level,$(SCAN_NETLISTS_$(1)),$(2)/$(level).v) | tee $(2)/chains.txt
+	@printf '%s\n' +incdir+$(2) $(2)/cells.v $(SCAN_MACROS) \
+	  $(foreach level,$(SCAN_NETLISTS_$(1)),$(2)/$(level).v) tests/scan/scan_shift_tb.sv > $(2)/files.f
+	@if $(call check_sim,$(2)/files.f,scan_shift_tb,$(CHECK_SEED)) > $(2)/sim.log 2>&1; then \
+	  echo 0 > $(2)/sim.status; \
+	else \
+	  echo $$? > $(2)/sim.status; \
+	fi
+	@grep -v "^warning: ce_in" $(2)/sim.log | grep -A 40 "^scan shift" || true
+endef
+
+SCAN_TARGETS := $(addsuffix -scan-shift,$(LEVELS))
+
+.PHONY: scan-shift scan-shift-bad $(SCAN_TARGETS)
+scan-shift: $(SCAN_TARGETS)
+
+$(SCAN_TARGETS): %-scan-shift: $$(foreach level,$$(SCAN_NETLISTS_$$*),$(BUILD)/$$(level)/3_place.stamp)
+	$(call scan_netlists,$*,$(SCAN_BUILD)/$*)
+	$(call scan_run,$*,$(SCAN_BUILD)/$*)
+	@chains=$$(grep -c "^  *[0-9][0-9]*  *[0-9][0-9]*  *[0-9-][0-9]*  *pass$$" $(SCAN_BUILD)/$*/sim.log || true); \
+	if [ "$$(cat $(SCAN_BUILD)/$*/sim.status)" != 0 ] || ! grep -q "^scan shift $*: $$chains passed, 0 failed$$" $(SCAN_BUILD)/$*/sim.log \
+	   || [ "$$chains" = 0 ]; then \
+	  echo "$*-scan-shift: FAILED, see $(SCAN_BUILD)/$*/sim.log"; exit 1; \
+	fi; \
+	echo "$*-scan-shift: $$chains chains shift with their expected length"
+
+# The check must fail on a walker netlist whose chain 2 skips its 100th flop.
+SCAN_BAD_CHAIN := 2
+SCAN_BAD_STAGE := 100
+
+scan-shift-bad: $(BUILD)/repl_walker/3_place.stamp
+	$(call scan_netlists,repl_walker,$(SCAN_BUILD)/bad/intact)
+	@$(PYTHON) tests/scan/break_chain.py --level repl_walker --chain $(SCAN_BAD_CHAIN) --stage $(SCAN_BAD_STAGE) \
+	  --output $(SCAN_BUILD)/bad/repl_walker.v $(SCAN_BUILD)/bad/intact/repl_walker.v
+	$(call scan_run,repl_walker,$(SCAN_BUILD)/bad)
+	@if [ "$$(cat $(SCAN_BUILD)/bad/sim.status)" = 0 ]; then \
+	  echo "scan-shift-bad: the check passed a broken chain"; exit 1; \
+	fi
+	@expected=$$(sed -n 's/^localparam int    LENGTHS \[CHAINS\] = .{\(.*\)};$$/\1/p' $(SCAN_BUILD)/bad/scan_chains.svh \
+	  | tr -d ' ' | cut -d, -f$$(( $(SCAN_BAD_CHAIN) + 1 ))); \
+	grep -Eq "^ +$(SCAN_BAD_CHAIN) +$$expected +$$(( expected - 1 )) +FAIL" $(SCAN_BUILD)/bad/sim.log \
+	  && grep -q "^scan shift repl_walker: 3 passed, 1 failed$$" $(SCAN_BUILD)/bad/sim.log \
+	  || { echo "scan-shift-bad: failed for another reason, see $(SCAN_BUILD)/bad/sim.log"; exit 1; }
+	@echo "scan-shift-bad: the broken chain fails as expected"
+
+# ============================================================================
+# Four-state reset check
+# ============================================================================
+
+RESET_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv
+
+# Scenario and plusargs of each run, joined by commas
+RESET_RUNS := both both,egr_ready core ring both,unknown_data core,unknown_data ring,unknown_data
+
+RESET_BAD_MODULE := rtl/top/egress_stage.sv
+RESET_BAD_CASE   := tests/cases/reset/egress_stage.sv
+
+# $(call reset_run,DIR,RTL,RUNS): binds, file list and one simulation a run
+define reset_run
+	$(if $(value check_sim),,$(error check_sim is not set, see tools/poppy_reset.mk))
+	@mkdir -p $(1)
+	@for model in $(RESET_MODELS); do test -f $$model || { echo "$$model is missing"; exit 1; }; done
+	@$(PYTHON) tests/reset/probe_binds.py --output $(1)/probe_binds.sv $(2) > $(1)/probes.txt
+	@printf '%s\n' tests/reset/reset_watch_pkg.sv $(2) $(RESET_MODELS) tests/reset/reset_probe.sv \
+	  $(1)/probe_binds.sv tests/reset/reset_tb.sv > $(1)/files.f
+	@rm -f $(1)/*.status
+	@for run in $(3); do \
+	  scenario=$${run%%,*}; \
+	  plusargs=$$(echo ,$${run#$$scenario} | tr ',' '\n' | sed -n 's/^\(..*\)$$/+\1/p' | tr '\n' ' '); \
+	  log=$(1)/$$(echo $$run | tr ',' '_').log; \
+	  if $(call check_sim,$(1)/files.f,reset_tb,$(CHECK_SEED),+scenario=$$scenario $$plusargs) > $$log 2>&1; then \
+	    echo 0 > $${log%.log}.status; \
+	  else \
+	    echo $$? > $${log%.log}.status; \
+	  fi; \
+	  grep -E "^(reset check|  )" $$log | grep -v "before reset" || tail -n 20 $$log; \
+	done
+endef
+
+.PHONY: reset-check reset-check-bad own-checks
+
+reset-check:
+	$(call reset_run,$(RESET_BUILD),$(RTL_p2mp_top),$(RESET_RUNS))
+	@failed=0; \
+	for run in $(RESET_RUNS); do \
+	  log=$(RESET_BUILD)/$$(echo $$run | tr ',' '_').log; \
+	  if [ "$$(cat $${log%.log}.status)" != 0 ] || ! grep -q "^reset check .*: [1-9][0-9]* passed, 0 failed$$" $$log; then \
+	    echo "reset-check: run $$run FAILED, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed != 0 ]; then exit 1; fi; \
+	echo "reset-check: every control output is known after each reset"
+
+# The check must fail with egr_valid unreset in the egress stage.
+reset-check-bad:
+	@test -f $(RESET_BAD_CASE)
+	$(if $(filter $(RESET_BAD_MODULE),$(RTL_p2mp_top)),,$(error $(RESET_BAD_MODULE) is not in the RTL list))
+	$(call reset_run,$(RESET_BUILD)/bad,$(patsubst $(RESET_BAD_MODULE),$(RESET_BAD_CASE),$(RTL_p2mp_top)),both)
+	@if [ "$$(cat $(RESET_BUILD)/bad/both.status)" = 0 ]; then \
+	  echo "reset-check-bad: the check passed an unreset egr_valid"; exit 1; \
+	fi
+	@grep -q "both resets: FAIL, .*u_egress.probe_egr_valid" $(RESET_BUILD)/bad/both.log \
+	  || { echo "reset-check-bad: failed for another reason, see $(RESET_BUILD)/bad/both.log"; exit 1; }
+	@echo "reset-check-bad: the unreset egr_valid fails as expected"
+
+# ============================================================================
+# Group
+# ============================================================================
+
+own-checks: scan-shift scan-shift-bad reset-check reset-check-bad
