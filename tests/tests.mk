@@ -22,6 +22,9 @@ KIT_VERILOG   := $(FLOW_HOME)/platforms/asap7/verilog
 
 SCAN_MACROS := $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
 
+# Layout stage whose database gives the netlists
+SCAN_STAGE ?= 3_place
+
 # Netlists of each level's run, its own first
 SCAN_NETLISTS_lsp_slice   := lsp_slice
 SCAN_NETLISTS_repl_walker := repl_walker
@@ -38,8 +41,8 @@ scan_option = $(if $(SCAN_$(1)_$(2)),--$(3) $(SCAN_$(1)_$(2)))
 define scan_netlists
 	@mkdir -p $(2)
 	@for level in $(SCAN_NETLISTS_$(1)); do \
-	  test -f $(BUILD)/$$level/3_place.odb || { echo "$(BUILD)/$$level/3_place.odb is missing"; exit 1; }; \
-	  LAYOUT_DB=$(BUILD)/$$level/3_place.odb NETLIST_OUT=$(2)/$$level.v \
+	  test -f $(BUILD)/$$level/$(SCAN_STAGE).odb || { echo "$(BUILD)/$$level/$(SCAN_STAGE).odb is missing"; exit 1; }; \
+	  LAYOUT_DB=$(BUILD)/$$level/$(SCAN_STAGE).odb NETLIST_OUT=$(2)/$$level.v \
 	    $(PNR) tests/scan/write_netlist.tcl > $(2)/write_$$level.log 2>&1 \
 	    || { tail -n 20 $(2)/write_$$level.log; echo "netlist of $$level not written"; exit 1; }; \
 	done
@@ -69,7 +72,7 @@ SCAN_TARGETS := $(addsuffix -scan-shift,$(LEVELS))
 .PHONY: scan-shift scan-shift-bad $(SCAN_TARGETS)
 scan-shift: $(SCAN_TARGETS)
 
-$(SCAN_TARGETS): %-scan-shift: $$(foreach level,$$(SCAN_NETLISTS_$$*),$(BUILD)/$$(level)/3_place.stamp)
+$(SCAN_TARGETS): %-scan-shift: $$(foreach level,$$(SCAN_NETLISTS_$$*),$(BUILD)/$$(level)/$(SCAN_STAGE).stamp)
 	$(call scan_netlists,$*,$(SCAN_BUILD)/$*)
 	$(call scan_run,$*,$(SCAN_BUILD)/$*)
 	@chains=$$(grep -c "^  *[0-9][0-9]*  *[0-9][0-9]*  *[0-9-][0-9]*  *pass$$" $(SCAN_BUILD)/$*/sim.log || true); \
@@ -83,7 +86,7 @@ $(SCAN_TARGETS): %-scan-shift: $$(foreach level,$$(SCAN_NETLISTS_$$*),$(BUILD)/$
 SCAN_BAD_CHAIN := 2
 SCAN_BAD_STAGE := 100
 
-scan-shift-bad: $(BUILD)/repl_walker/3_place.stamp
+scan-shift-bad: $(BUILD)/repl_walker/$(SCAN_STAGE).stamp
 	$(call scan_netlists,repl_walker,$(SCAN_BUILD)/bad/intact)
 	@$(PYTHON) tests/scan/break_chain.py --level repl_walker --chain $(SCAN_BAD_CHAIN) --stage $(SCAN_BAD_STAGE) \
 	  --output $(SCAN_BUILD)/bad/repl_walker.v $(SCAN_BUILD)/bad/intact/repl_walker.v
