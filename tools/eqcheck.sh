@@ -57,6 +57,15 @@ gatesyn ref --top "$top" "${lib_options[@]}" "${ref_options[@]}" \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${sources[@]}"
 cp -r "$stages" "$work/in/stages"
 
+# Where the RTL leaves a value open (a read past the end of an array, say),
+# the netlist may hold any value there, which only dont_care accepts.
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+  golden_x=dont_care
+  echo "eqcheck.sh: the reference leaves values open (in/findings.txt), so golden_x is dont_care"
+  grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$work/in/findings.txt"
+fi
+
 # Job file
 quoted_libs=$(printf "'%s', " "${libraries[@]}")
 quoted_clocks=$(printf "'%s', " ${clocks//,/ })
@@ -68,7 +77,7 @@ quoted_clocks=$(printf "'%s', " ${clocks//,/ })
   echo "verilog_design2_top: '$top'"
   echo "liberty_files: [${quoted_libs%, }]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: [${quoted_clocks%, }]"
   echo "hints: ['in/stages']"
