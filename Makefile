@@ -41,6 +41,9 @@ CLOCKS_p2mp_top    := clk,ring_clk
 # The top is built with its partitions as black boxes.
 BOXES_p2mp_top := $(PARTITIONS)
 
+# Scan shift simulation and four-state reset check
+include tests/tests.mk
+
 # ============================================================================
 # Content stamps
 # ============================================================================
@@ -152,7 +155,7 @@ $(EARLY_TARGETS): %-early: $$(EARLY_STAGE_$$*)
 
 .PHONY: ci-flow test ci
 ci-flow: repl_walker-place repl_walker-eqcheck early repl_walker-check-layout check-layout-bad
-test: function ci-flow
+test: function ci-flow own-checks
 ci: test
 
 # ============================================================================
