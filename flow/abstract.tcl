@@ -8,7 +8,7 @@ source flow/procs.tcl
 source flow/$level/settings.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
 foreach lib [concat $cell_libs $macro_libs] {
   read_liberty $lib
 }
@@ -27,9 +27,9 @@ foreach line [split $text "\n"] {
 }
 close $target
 
+set ::clock_tree_built 1
 read_sdc $view_sdc
-source $rc_script
-estimate_parasitics -placement
+read_spef $build_dir/6_final.spef
 
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 if {$corner == "ss"} {

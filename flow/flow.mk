@@ -14,9 +14,12 @@ FLOW_LEVELS      := $(FLOW_PARTITIONS) p2mp_top
 FLOW_CORNERS     := ss tt ff
 FLOW_COMMON      := flow/settings.tcl flow/procs.tcl
 FLOW_TIMING      := flow/timing.tcl
+FLOW_SCENES      := flow/scenes.tcl
 
 flow_settings = $(FLOW_COMMON) flow/$(1)/settings.tcl
 flow_sdc      = $(FLOW_SDC_DIR)/$(1).func.sdc
+flow_sdcs     = $(FLOW_SDC_DIR)/$(1).func.sdc $(FLOW_SDC_DIR)/$(1).shift.sdc
+flow_gds      = $(if $(filter p2mp_top,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(part)/6_gds.stamp))
 flow_blocks   = $(if $(filter p2mp_top,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(part)/abstract.stamp))
 
 .PHONY: flow-force
@@ -26,17 +29,19 @@ flow-force:
 # Stage runner
 # ----------------------------------------------------------------------------
 
-# $(call flow_stage,LEVEL,STAGE,SCRIPT,INPUTS,OUTPUT,ENVIRONMENT)
+# $(call flow_stage,LEVEL,STAGE,SCRIPT,INPUTS,OUTPUT,ENVIRONMENT[,PROGRAM])
+# PROGRAM defaults to the place-and-route tool.
 define flow_stage
-	@test -n "$(PNR)" || { echo "PNR is not set (tools/tools.mk)"; exit 1; }
+	@test -n "$(or $(7),$(PNR))" || { echo "PNR is not set (tools/tools.mk)"; exit 1; }
 	@mkdir -p $(FLOW_BUILD)/$(1)
-	@hash=$$( { sha256sum $(3) $(4); echo "$(PNR) $(PNR_VERSION) $(6)"; } | sha256sum | cut -c1-64); \
+	@hash=$$( { sha256sum $(3) $(4); echo "$(or $(7),$(PNR) $(PNR_VERSION)) $(6)"; } | sha256sum | cut -c1-64); \
 	if [ -f $(FLOW_BUILD)/$(1)/$(2).stamp ] && [ -f $(5) ] && [ "$$(cat $(FLOW_BUILD)/$(1)/$(2).stamp)" = "$$hash" ]; then \
 	  echo "$(1) $(2): inputs unchanged"; \
 	else \
 	  echo "$(1) $(2): running $(3)"; \
 	  rm -f $(FLOW_BUILD)/$(1)/$(2).stamp; \
-	  if LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) FUNC_SDC=$(FLOW_SDC_DIR)/$(1).func.sdc $(6) $(PNR) $(3) > $(FLOW_BUILD)/$(1)/$(2).log 2>&1; then \
+	  if LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) FUNC_SDC=$(FLOW_SDC_DIR)/$(1).func.sdc SHIFT_SDC=$(FLOW_SDC_DIR)/$(1).shift.sdc \
+	      $(6) $(or $(7),$(PNR)) $(3) > $(FLOW_BUILD)/$(1)/$(2).log 2>&1; then \
 	    echo $$hash > $(FLOW_BUILD)/$(1)/$(2).stamp; \
 	  else \
 	    tail -n 30 $(FLOW_BUILD)/$(1)/$(2).log; \
@@ -72,9 +77,35 @@ $(FLOW_BUILD)/$(1)/3_place.stamp: $(FLOW_BUILD)/$(1)/2_3_stitch.stamp flow-force
 $(FLOW_BUILD)/$(1)/placed.def $(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/3_place.stamp
 	@test -f $$@
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-picture $(1)-check-layout
+$(FLOW_BUILD)/$(1)/4_cts.stamp: $(FLOW_BUILD)/$(1)/3_place.stamp flow-force
+	$$(call flow_stage,$(1),4_cts,flow/cts.tcl,$(call flow_settings,$(1)) $(FLOW_SCENES) $(call flow_sdcs,$(1)) $(FLOW_BUILD)/$(1)/3_place.stamp,$(FLOW_BUILD)/$(1)/4_cts.odb)
+
+$(FLOW_BUILD)/$(1)/5_1_grt.stamp: $(FLOW_BUILD)/$(1)/4_cts.stamp flow-force
+	$$(call flow_stage,$(1),5_1_grt,flow/global_route.tcl,$(call flow_settings,$(1)) $(FLOW_SCENES) $(call flow_sdcs,$(1)) $(FLOW_BUILD)/$(1)/4_cts.stamp,$(FLOW_BUILD)/$(1)/5_1_grt.odb)
+
+$(FLOW_BUILD)/$(1)/6_final.stamp: $(FLOW_BUILD)/$(1)/5_1_grt.stamp flow-force
+	$$(call flow_stage,$(1),6_final,flow/route.tcl,$(call flow_settings,$(1)) $(FLOW_SCENES) $(call flow_sdcs,$(1)) $(FLOW_BUILD)/$(1)/5_1_grt.stamp,$(FLOW_BUILD)/$(1)/6_final.def)
+
+$(FLOW_BUILD)/$(1)/6_gds.stamp: $(FLOW_BUILD)/$(1)/6_final.stamp $(call flow_gds,$(1)) flow-force
+	$$(call flow_stage,$(1),6_gds,flow/gds.py,$(FLOW_BUILD)/$(1)/6_final.stamp $(call flow_gds,$(1)),$(FLOW_BUILD)/$(1)/6_final.gds,,$(PYTHON))
+
+$(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.v: $(FLOW_BUILD)/$(1)/6_final.stamp
+	@test -f $$@
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-global-route $(1)-route $(1)-gds $(1)-picture $(1)-final-picture $(1)-check-layout
 $(1)-floorplan: $(FLOW_BUILD)/$(1)/1_pdn.stamp
 $(1)-place: $(FLOW_BUILD)/$(1)/3_place.stamp
+$(1)-cts: $(FLOW_BUILD)/$(1)/4_cts.stamp
+$(1)-global-route: $(FLOW_BUILD)/$(1)/5_1_grt.stamp
+$(1)-route: $(FLOW_BUILD)/$(1)/6_final.stamp
+$(1)-gds: $(FLOW_BUILD)/$(1)/6_gds.stamp
+
+$(1)-final-picture: $(FLOW_BUILD)/$(1)/6_final.stamp
+	@test -n "$(OPENROAD)" || { echo "OPENROAD is not set (tools/tools.mk)"; exit 1; }
+	@mkdir -p doc/images
+	LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) PICTURE=doc/images/$(1).png PICTURE_DEF=$(FLOW_BUILD)/$(1)/6_final.def \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/picture.tcl > $(FLOW_BUILD)/$(1)/final_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/$(1)/final_picture.log; exit 1; }
 
 $(1)-picture: $(FLOW_BUILD)/$(1)/3_place.stamp
 	@test -n "$(OPENROAD)" || { echo "OPENROAD is not set (tools/tools.mk)"; exit 1; }
@@ -95,8 +126,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # One session for each corner, so that no view takes another corner's delays.
 define flow_abstract
-$(FLOW_BUILD)/$(1)/abstract_$(2).stamp: $(FLOW_BUILD)/$(1)/3_place.stamp flow-force
-	$$(call flow_stage,$(1),abstract_$(2),flow/abstract.tcl,$(call flow_settings,$(1)) $(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/3_place.stamp,$(FLOW_BUILD)/$(1)/$(1)_$(2).lib,CORNER=$(2))
+$(FLOW_BUILD)/$(1)/abstract_$(2).stamp: $(FLOW_BUILD)/$(1)/6_final.stamp flow-force
+	$$(call flow_stage,$(1),abstract_$(2),flow/abstract.tcl,$(call flow_settings,$(1)) $(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/6_final.stamp,$(FLOW_BUILD)/$(1)/$(1)_$(2).lib,CORNER=$(2))
 endef
 
 define flow_partition
@@ -115,10 +146,13 @@ $(foreach part,$(FLOW_PARTITIONS),$(eval $(call flow_partition,$(part))))
 # Groups
 # ----------------------------------------------------------------------------
 
-.PHONY: flow-floorplan flow-place flow-pictures check-layout check-layout-bad
+.PHONY: flow-floorplan flow-place flow-route flow-gds flow-pictures flow-final-pictures check-layout check-layout-bad
 flow-floorplan: $(foreach level,$(FLOW_LEVELS),$(level)-floorplan)
 flow-place: $(foreach level,$(FLOW_LEVELS),$(level)-place)
+flow-route: $(foreach level,$(FLOW_LEVELS),$(level)-route)
+flow-gds: $(foreach level,$(FLOW_LEVELS),$(level)-gds)
 flow-pictures: $(foreach level,$(FLOW_LEVELS),$(level)-picture)
+flow-final-pictures: $(foreach level,$(FLOW_LEVELS),$(level)-final-picture)
 check-layout: $(foreach level,$(FLOW_LEVELS),$(level)-check-layout)
 
 # The check must fail on a settings copy whose macro orientations and

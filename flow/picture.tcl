@@ -10,16 +10,15 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
   read_lef $lef
 }
-read_def $build_dir/placed.def
+read_def $picture_def
 
 # Whole die at 0.2 um a pixel, below which the viewer stops drawing cells
 set die    [[ord::get_db_block] getDieArea]
 set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
 set width  [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
-set scale  0.2
 
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution $scale -area "0 0 $width $height" $picture_file
+save_image -resolution $picture_scale -area "0 0 $width $height" $picture_file
 exit

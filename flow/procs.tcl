@@ -248,7 +248,7 @@ proc report_cell_mix {} {
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] == "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master getType] == "CORE_WELLTAP" || [$master getType] == "CORE_SPACER"} {
       continue
     }
     if {[regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> flavor]} {
@@ -260,4 +260,67 @@ proc report_cell_mix {} {
   puts [format "Cells: %d LVT, %d SLVT, %d RVT; SLVT share %.1f%% (limit %.0f%%)" \
     [dict get $counts L] [dict get $counts SL] [dict get $counts R] $share [expr {100 * $::max_slvt_share}]]
   return $share
+}
+
+# Cell, macro and partition libraries of one corner
+proc corner_libraries {corner} {
+  set tag  [dict get {ss SS tt TT ff FF} $corner]
+  set libs {}
+  foreach vt $::cell_vts {
+    foreach name $::cell_lib_files {
+      lappend libs $::lib_dir/[format $name $vt $tag]
+    }
+  }
+  set libs [concat $libs $::macro_libs]
+  if {[info exists ::partitions]} {
+    foreach part $::partitions {
+      lappend libs $::build_root/$part/${part}_$corner.lib
+    }
+  }
+  return $libs
+}
+
+# Worst setup and hold slack of every scene
+proc report_scene_slacks {title} {
+  puts "Slack by scene, $title"
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    foreach delay {max min} check {setup hold} {
+      set paths [find_timing_paths -path_delay $delay -scenes $name -group_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        puts [format "  %-9s %-5s no path" $name $check]
+        continue
+      }
+      set path [lindex $paths 0]
+      puts [format "  %-9s %-5s %8.1f ps  %s" $name $check [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
+# Largest fanout on the buffer tree of one input port
+proc report_port_tree {name} {
+  set nets  [list [[[ord::get_db_block] findBTerm $name] getNet]]
+  set count 0
+  set worst 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] != "INPUT"} {
+          continue
+        }
+        incr loads
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+          incr count
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      set worst [expr {max($worst, $loads)}]
+    }
+    set nets $next
+  }
+  puts "Port $name: $count buffers in its tree, largest fanout $worst"
 }

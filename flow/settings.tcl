@@ -29,23 +29,39 @@ set macro_lefs   [list \
 set lib_dir      $platform_dir/lib/NLDM
 set corner       [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 set corner_tag   [dict get {ss SS tt TT ff FF} $corner]
+
+# Cell libraries by file name, VT and corner filled in
+set cell_lib_files {
+  asap7sc7p5t_SEQ_%1$s_%2$s_nldm_220123.lib
+  asap7sc7p5t_AO_%1$s_%2$s_nldm_211120.lib.gz
+  asap7sc7p5t_INVBUF_%1$s_%2$s_nldm_220122.lib.gz
+  asap7sc7p5t_OA_%1$s_%2$s_nldm_211120.lib.gz
+  asap7sc7p5t_SIMPLE_%1$s_%2$s_nldm_211120.lib.gz
+}
+set cell_vts     {LVT SLVT}
 set cell_libs    {}
-foreach vt {LVT SLVT} {
-  lappend cell_libs \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib \
-    $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz
+foreach vt $cell_vts {
+  foreach name $cell_lib_files {
+    lappend cell_libs $lib_dir/[format $name $vt $corner_tag]
+  }
 }
 set macro_libs   [list \
   $lib_dir/fakeram_256x128.lib \
   $lib_dir/fakeram_256x64.lib]
 set block_lefs   {}
 set block_libs   {}
+set block_gds    {}
+
+# The SRAMs have no drawn layout and stay black boxes in the GDS.
+set empty_masters {fakeram_*}
 
 set rc_script    $platform_dir/setRC.tcl
+set rc_rules     $platform_dir/rcx_patterns.rules
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set layer_map    $platform_dir/KLayout/asap7.lyt
+set cell_gds     [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
 
 # ----------------------------------------------------------------------------
 # Rows, taps and pins
@@ -97,10 +113,31 @@ set sync_expected 0
 # Constraints
 # ----------------------------------------------------------------------------
 
-set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/$level.func.sdc"}]
+set func_sdc  [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/$level.func.sdc"}]
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/$level.shift.sdc"}]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_buffers  {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buf BUFx12f_ASAP7_75t_L
+set clock_layer    M5
+set clock_max_skew 25
+
+# ----------------------------------------------------------------------------
+# Repair and routing
+# ----------------------------------------------------------------------------
+
+set repair_corners  {ss ff}
+set hold_margin     10
+set layer_adjust    0.25
+set filler_cells    {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
-set picture_file [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "doc/images/${level}_placed.png"}]
+set picture_file  [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "doc/images/${level}_placed.png"}]
+set picture_def   [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$build_dir/placed.def"}]
+set picture_scale 0.2

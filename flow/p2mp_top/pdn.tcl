@@ -55,6 +55,21 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # ----------------------------------------------------------------------------
+# Pins around the straps
+# ----------------------------------------------------------------------------
+
+# The floorplan's pins do not see the grid, and some stood against M5
+# straps where the router left spacing faults. They are placed again on the
+# constraints kept in the database, one track apart, so that an ordered bus
+# still fits into one pin channel between the straps.
+place_pins \
+  -hor_layers       $pin_layer_h \
+  -ver_layers       $pin_layer_v \
+  -corner_avoidance 1.0 \
+  -min_distance     1 \
+  -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

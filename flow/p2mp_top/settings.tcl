@@ -10,6 +10,7 @@
 set partitions       {lsp_slice repl_walker}
 set block_lefs       [list $build_root/lsp_slice/lsp_slice.lef $build_root/repl_walker/repl_walker.lef]
 set block_libs       [list $build_root/lsp_slice/lsp_slice_$corner.lib $build_root/repl_walker/repl_walker_$corner.lib]
+set block_gds        [list $build_root/lsp_slice/6_final.gds $build_root/repl_walker/6_final.gds]
 set macro_master     lsp_slice
 set macro_count      4
 set macro_orient     {R0 R0 R0 R0}
