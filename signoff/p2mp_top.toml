@@ -13,3 +13,11 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/p2mp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/p2mp_top.shift.sdc"]
