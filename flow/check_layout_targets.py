@@ -266,7 +266,9 @@ def check_macros(design, masters, settings, level, results):
     results.judge("macros:fixed", fixed, "every macro fixed" if fixed else "a macro is movable")
     if level == "p2mp_top":
         return
-    # Every column stacks from the north edge down, and touches its edges
+    # Every column stacks from the north edge down, a set gap apart, and
+    # touches its edges
+    gap = float(settings.get("stack_gap", 0.0))
     columns = {}
     for name in macros:
         left, bottom, right, top = box(design["components"][name], masters)
@@ -277,7 +279,7 @@ def check_macros(design, masters, settings, level, results):
         if abs(spans[0][1] - y2) > 1e-3:
             stacked = False
         for upper, lower in zip(spans, spans[1:]):
-            if abs(upper[0] - lower[1]) > 1e-3:
+            if abs(upper[0] - lower[1] - gap) > 1e-3:
                 stacked = False
     results.judge("macros:north_edge", stacked, "columns flush with the north edge"
                   if stacked else "a macro column is off the north edge")

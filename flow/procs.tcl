@@ -324,3 +324,12 @@ proc report_port_tree {name} {
   }
   puts "Port $name: $count buffers in its tree, largest fanout $worst"
 }
+
+# Instances of one master, in the natural order of their names
+proc cells_by_name {master} {
+  set named {}
+  foreach cell [get_cells -filter "ref_name == $master" *] {
+    lappend named [list [get_full_name $cell] $cell]
+  }
+  return [lmap entry [lsort -dictionary -index 0 $named] {lindex $entry 1}]
+}

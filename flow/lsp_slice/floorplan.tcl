@@ -27,7 +27,7 @@ link_design $level
 # ----------------------------------------------------------------------------
 
 lassign [netlist_areas] cell_area cell_count macro_area
-set macros [lsort -dictionary [get_cells -filter "ref_name == $macro_master" *]]
+set macros [cells_by_name $macro_master]
 if {[llength $macros] != $macro_count} {
   error "expected $macro_count $macro_master instances, found [llength $macros]"
 }
@@ -71,11 +71,14 @@ source $tracks_script
 # ----------------------------------------------------------------------------
 
 # The west column is mirrored, so both pin edges face the match channel.
+# The lower macro of each column stands a grid step below the upper one,
+# taken from the south band: abutting, the upper macro's rd_out[0] pin lay
+# within wide-metal spacing of the lower one's M4 obstruction.
 foreach macro $macros orient $macro_orient index {0 1 2 3} {
   set column [expr {$index / 2}]
   set row [expr {$index % 2}]
   set x [expr {$column ? $die_width - $macro_width : 0.0}]
-  set y [expr {$die_height - ($row + 1) * $macro_height}]
+  set y [expr {$die_height - ($row + 1) * $macro_height - $row * $stack_gap}]
   place_macro -macro_name [get_full_name $macro] -location "$x $y" -orientation $orient -exact
 }
 

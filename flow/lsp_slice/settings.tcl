@@ -12,6 +12,7 @@ set macro_count      4
 set loop_macros      0
 set macro_orient     {MY MY R0 R0}
 set south_band       10.8
+set stack_gap        2.16
 set macro_flush      {north west east}
 
 # ----------------------------------------------------------------------------

@@ -35,7 +35,7 @@ set slice_height  [expr {[$slice getHeight] / double($dbu)}]
 set walker_width  [expr {[$walker getWidth] / double($dbu)}]
 set walker_height [expr {[$walker getHeight] / double($dbu)}]
 
-set slices  [lsort -dictionary [get_cells -filter "ref_name == lsp_slice" *]]
+set slices  [cells_by_name lsp_slice]
 set walkers [get_cells -filter "ref_name == repl_walker" *]
 if {[llength $slices] != 4 || [llength $walkers] != 1} {
   error "expected four lsp_slice and one repl_walker, found [llength $slices] and [llength $walkers]"

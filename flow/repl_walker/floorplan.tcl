@@ -27,7 +27,7 @@ link_design $level
 # ----------------------------------------------------------------------------
 
 lassign [netlist_areas] cell_area cell_count macro_area
-set macros [lsort -dictionary [get_cells -filter "ref_name == $macro_master" *]]
+set macros [cells_by_name $macro_master]
 if {[llength $macros] != $macro_count} {
   error "expected $macro_count $macro_master instances, found [llength $macros]"
 }
