@@ -72,7 +72,16 @@ module ingress_queue #(
   end
 
   assign head_valid = (count != '0);
-  assign head_desc  = entry[read_index];
+
+  // Explicit select, so that an index past the last entry has a defined value
+  always_comb begin
+    head_desc = '0;
+    for (int i = 0; i < INGRESS_DEPTH; i++) begin
+      if (read_index == INDEX_W'(i)) begin
+        head_desc = entry[i];
+      end
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Pointers and fill level
