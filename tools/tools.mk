@@ -56,4 +56,7 @@ EQUIV_SCRIPTS := tools/eqcheck.sh tools/strip_ports.py tools/write_netlist.tcl
 # $(call sim_run,FILE_LIST,TOP,SEED)
 sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
+# $(call check_sim,FILE_LIST,TOP,SEED,PLUSARGS), threads pinned by CHECK_THREADS
+check_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(CHECK_THREADS) $(4)
+
 TOOL_VERSIONS = $(SYNTH_VERSION) | $(PNR_VERSION) | $(EQUIV_VERSION)
