@@ -109,23 +109,22 @@ place: flow-place
 # Equivalence
 # ============================================================================
 
-EQUIV_TARGETS := $(addsuffix -eqcheck,$(LEVELS))
+EQUIV_TARGETS := $(addsuffix -equiv,$(LEVELS))
 
 .PHONY: $(EQUIV_TARGETS)
 
 # The placed netlist, with its chains stitched, against the RTL
-$(EQUIV_TARGETS): %-eqcheck: %-place
-	$(call stage,$*,eqcheck,$(RTL_$*) $(EQUIV_SCRIPTS) $(BUILD)/$*/3_place.odb,$(BUILD)/$*/3_place.v,\
+$(EQUIV_TARGETS): %-equiv: %-place
+	$(call stage,$*,equiv,$(RTL_$*) $(EQUIV_SCRIPTS) $(BUILD)/$*/3_place.odb,$(BUILD)/$*/3_place.v,\
 	  LAYOUT_DB=$(BUILD)/$*/3_place.odb NETLIST_OUT=$(BUILD)/$*/3_place.v $(PNR) tools/write_netlist.tcl && \
-	  $(call equiv_run,$*,$(BUILD)/$*/3_place.v,$(BUILD)/$*/synth_stages,$(BUILD)/$*/eqcheck,$(CLOCKS_$*),1,$(RTL_$*)))
+	  $(call equiv_run,$*,$(BUILD)/$*/3_place.v,$(BUILD)/$*/synth_stages,$(BUILD)/$*/equiv,$(CLOCKS_$*),1,$(RTL_$*)))
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# Function checks of every level. Mutants join once the bench passes, and
-# coverage from RTL freeze on.
-FUNCTION_CHECKS ?= lock,design,bench
+# Function checks of every level: lock, design, bench, coverage and mutants.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 FUNCTION_TARGETS := $(addsuffix -function,$(LEVELS))
 EARLY_TARGETS    := $(addsuffix -early,$(LEVELS))
@@ -154,7 +153,7 @@ $(EARLY_TARGETS): %-early: $$(EARLY_STAGE_$$*)
 # ============================================================================
 
 .PHONY: ci-flow test ci
-ci-flow: repl_walker-place repl_walker-eqcheck early repl_walker-check-layout check-layout-bad
+ci-flow: repl_walker-place repl_walker-equiv early repl_walker-check-layout check-layout-bad
 test: function ci-flow own-checks
 ci: test
 

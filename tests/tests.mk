@@ -8,7 +8,6 @@
 # tools.mk. The checks take seconds, so they run on every call and keep no
 # stamps.
 
--include tools/poppy_reset.mk
 
 CHECK_THREADS ?= 4
 CHECK_SEED    ?= 1
@@ -50,7 +49,7 @@ endef
 
 # $(call scan_run,LEVEL,DIR): bench, models and simulation of DIR/*.v
 define scan_run
-	$(if $(value check_sim),,$(error check_sim is not set, see tools/poppy_reset.mk))
+	$(if $(value check_sim),,$(error check_sim is not set, see tools/tools.mk))
 	@$(PYTHON) tests/scan/cell_models.py --models $(KIT_VERILOG)/stdcell --output $(2)/cells.v \
 	  $(foreach level,$(SCAN_NETLISTS_$(1)),$(2)/$(level).v)
 	@$(PYTHON) tests/scan/scan_bench.py --level $(1) --output $(2) --seed $(CHECK_SEED) \
@@ -115,7 +114,7 @@ RESET_BAD_CASE   := tests/cases/reset/egress_stage.sv
 
 # $(call reset_run,DIR,RTL,RUNS): binds, file list and one simulation a run
 define reset_run
-	$(if $(value check_sim),,$(error check_sim is not set, see tools/poppy_reset.mk))
+	$(if $(value check_sim),,$(error check_sim is not set, see tools/tools.mk))
 	@mkdir -p $(1)
 	@for model in $(RESET_MODELS); do test -f $$model || { echo "$$model is missing"; exit 1; }; done
 	@$(PYTHON) tests/reset/probe_binds.py --output $(1)/probe_binds.sv $(2) > $(1)/probes.txt
