@@ -46,19 +46,13 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # ----------------------------------------------------------------------------
-# Pins around the straps
+# Pins clear of the grid
 # ----------------------------------------------------------------------------
 
-# The floorplan's pins do not see the grid, and some stood against M5
-# straps where the router left spacing faults. They are placed again on the
-# constraints kept in the database, one track apart, so that an ordered bus
-# still fits into one pin channel between the straps.
-place_pins \
-  -hor_layers       $pin_layer_h \
-  -ver_layers       $pin_layer_v \
-  -corner_avoidance 1.0 \
-  -min_distance     1 \
-  -min_distance_in_tracks
+# The floorplan's pins do not see the grid, and a few stood against the M3
+# pads of the rail-to-strap vias on the die edge, where the router left
+# spacing faults. Those few are moved by a track or two.
+clear_pins_of_supplies 0.072
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -81,21 +81,23 @@ proc constrain_pins {} {
   }
 }
 
-# Pin edge spans that a macro flush with the die edge covers
+# Pin edge spans that a macro flush with the die edge covers, widened by
+# the level's margin
 proc macro_pin_exclusions {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set die [$block getDieArea]
+  set margin $::pin_macro_margin
   set options {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
-    set x1 [expr {[$box xMin] / double($dbu)}]
-    set x2 [expr {[$box xMax] / double($dbu)}]
-    set y1 [expr {[$box yMin] / double($dbu)}]
-    set y2 [expr {[$box yMax] / double($dbu)}]
+    set x1 [expr {max([$box xMin] / double($dbu) - $margin, 0.0)}]
+    set x2 [expr {min([$box xMax] / double($dbu) + $margin, [$die xMax] / double($dbu))}]
+    set y1 [expr {max([$box yMin] / double($dbu) - $margin, 0.0)}]
+    set y2 [expr {min([$box yMax] / double($dbu) + $margin, [$die yMax] / double($dbu))}]
     if {[$box yMax] == [$die yMax]} {
       lappend options -exclude top:$x1-$x2
     }
@@ -332,4 +334,101 @@ proc cells_by_name {master} {
     lappend named [list [get_full_name $cell] $cell]
   }
   return [lmap entry [lsort -dictionary -index 0 $named] {lindex $entry 1}]
+}
+
+# Move port pins that supply shapes crowd along their edge, a track at a
+# time, keeping two tracks to either neighbour
+proc clear_pins_of_supplies {clearance} {
+  set block     [ord::get_db_block]
+  set clearance [expr {round($clearance * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set shapes    [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set parts [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+        foreach part $parts {
+          set layer [$part getTechLayer]
+          if {$layer != "NULL" && [$layer getType] == "ROUTING"} {
+            dict lappend shapes [$layer getName] [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+          }
+        }
+      }
+    }
+  }
+
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] == "POWER" || [$bterm getSigType] == "GROUND"} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [list $bterm $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  set moved 0
+  foreach pin $pins {
+    lassign $pin bterm bpin layer x1 y1 x2 y2
+    set name [$layer getName]
+    if {![dict exists $shapes $name] || ![crowded [list $x1 $y1 $x2 $y2] [dict get $shapes $name] $clearance]} {
+      continue
+    }
+    set vertical [expr {[$layer getDirection] == "VERTICAL"}]
+    set pitch    [$layer getPitch]
+    set center   [expr {$vertical ? ($x1 + $x2) / 2 : ($y1 + $y2) / 2}]
+    set low      -1e12
+    set high     1e12
+    foreach other $pins {
+      lassign $other - other_bpin other_layer ox1 oy1 ox2 oy2
+      if {$other_bpin == $bpin || $other_layer != $layer || ($vertical ? $oy1 != $y1 : $ox1 != $x1)} {
+        continue
+      }
+      set other_center [expr {$vertical ? ($ox1 + $ox2) / 2 : ($oy1 + $oy2) / 2}]
+      if {$other_center < $center && $other_center > $low}  { set low  $other_center }
+      if {$other_center > $center && $other_center < $high} { set high $other_center }
+    }
+    set placed 0
+    foreach step {1 -1 2 -2} {
+      set shift [expr {$step * $pitch}]
+      if {$center + $shift - $low < 2 * $pitch || $high - $center - $shift < 2 * $pitch} {
+        continue
+      }
+      if {$vertical} {
+        set box [list [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2]
+      } else {
+        set box [list $x1 [expr {$y1 + $shift}] $x2 [expr {$y2 + $shift}]]
+      }
+      if {![crowded $box [dict get $shapes $name] $clearance]} {
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}$box
+        $bpin setPlacementStatus $status
+        incr moved
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      error "pin [$bterm getName] finds no free track beside the supply shapes"
+    }
+  }
+  puts "Pins moved clear of supply shapes: $moved"
+}
+
+# Whether a box lies closer than the clearance to any of the shapes
+proc crowded {box shapes clearance} {
+  lassign $box x1 y1 x2 y2
+  foreach shape $shapes {
+    lassign $shape sx1 sy1 sx2 sy2
+    if {max($sx1 - $x2, $x1 - $sx2) < $clearance && max($sy1 - $y2, $y1 - $sy2) < $clearance} {
+      return 1
+    }
+  }
+  return 0
 }

@@ -67,14 +67,16 @@ set cell_gds     [list \
 # Rows, taps and pins
 # ----------------------------------------------------------------------------
 
-set site         asap7sc7p5t
-set site_width   0.054
-set row_height   0.270
-set tap_cell     TAPCELL_ASAP7_75t_L
-set tap_distance 25
-set row_halo     2.0
-set pin_layer_h  M4
-set pin_layer_v  M5
+set site             asap7sc7p5t
+set site_width       0.054
+set row_height       0.270
+set tap_cell         TAPCELL_ASAP7_75t_L
+set tap_distance     25
+set row_halo         2.0
+set pin_layer_h      M4
+set pin_layer_v      M5
+set pin_spacing      2
+set pin_macro_margin 0.0
 
 # Macro origins on a 2.16 um grid keep the M4 pins on track (0.048) and the
 # macro edges on row boundaries (0.27).

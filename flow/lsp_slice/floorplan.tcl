@@ -108,6 +108,7 @@ puts [format "  taps placed           %6d       %10.1f um2" $tap_count $tap_actu
 
 set_routing_layers -signal [join $signal_layers -]
 constrain_pins
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 1.0 {*}[macro_pin_exclusions]
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 1.0 \
+  -min_distance $pin_spacing -min_distance_in_tracks {*}[macro_pin_exclusions]
 
 write_db $build_dir/1_floorplan.odb

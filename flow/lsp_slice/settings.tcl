@@ -25,6 +25,15 @@ set pins_east        {}
 set pins_west        {}
 set ordered_buses    {in_desc res_data cfg_req_addr cfg_req_data cfg_rsp_data}
 
+# Pins on the partition edges stand on M3 and M4, which carry no supply
+# straps, and four tracks apart, so that the top's wires can reach every one.
+set pin_layer_v      M3
+set pin_spacing      4
+
+# A pin right beside an SRAM corner on the north edge left a spacing fault
+# to the macro, so pins keep 1 um from the macros there.
+set pin_macro_margin 1.0
+
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------

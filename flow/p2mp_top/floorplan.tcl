@@ -121,6 +121,7 @@ foreach block $slices index {0 1 2 3} {
   set right [expr {[$box xMax] / double($dbu)}]
   set_io_pin_constraint -pin_names [ports_matching [list "ing${index}_*"]] -region bottom:$left-$right
 }
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 1.0
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 1.0 \
+  -min_distance $pin_spacing -min_distance_in_tracks
 
 write_db $build_dir/1_floorplan.odb

@@ -61,7 +61,7 @@ pdngen
 # The floorplan's pins do not see the grid, and some stood against M5
 # straps where the router left spacing faults. They are placed again on the
 # constraints kept in the database, one track apart, so that an ordered bus
-# still fits into one pin channel between the straps.
+# still fits between two straps.
 place_pins \
   -hor_layers       $pin_layer_h \
   -ver_layers       $pin_layer_v \

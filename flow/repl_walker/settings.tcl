@@ -24,6 +24,11 @@ set pins_east        {fail_map*}
 set pins_west        {cfg_* err_event scan_en test_mode scan_in* scan_out*}
 set ordered_buses    {tree_data copy_desc fail_map cfg_req_addr cfg_req_data cfg_rsp_data}
 
+# Pins on the partition edges stand on M3 and M4, which carry no supply
+# straps, and four tracks apart, so that the top's wires can reach every one.
+set pin_layer_v      M3
+set pin_spacing      4
+
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
