@@ -44,6 +44,9 @@ BOXES_p2mp_top := $(PARTITIONS)
 # Scan shift simulation and four-state reset check
 include tests/tests.mk
 
+# Flat timing and clock arrival across the hierarchy
+include timing/timing.mk
+
 # ============================================================================
 # Content stamps
 # ============================================================================
