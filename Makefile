@@ -152,6 +152,52 @@ $(EARLY_TARGETS): %-early: $$(EARLY_STAGE_$$*)
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*) --out $(BUILD)/signoff-early/$*
 
 # ============================================================================
+# Routing, sign-off and hand-off views
+# ============================================================================
+
+.PHONY: route gds pictures signoff views $(addprefix signoff-,$(LEVELS))
+route: flow-route
+gds: flow-gds
+pictures: flow-final-pictures
+
+# One whole sign-off run at a time, the partitions first, since the top's
+# level check reads their runs.
+$(addprefix signoff-,$(LEVELS)): signoff-%: %-gds
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*-full
+
+signoff:
+	$(MAKE) signoff-lsp_slice
+	$(MAKE) signoff-repl_walker
+	$(MAKE) signoff-p2mp_top
+	$(MAKE) SCAN_STAGE=6_final scan-shift scan-shift-bad
+	$(MAKE) reset-check reset-check-bad
+	$(MAKE) flat-timing clock-skew flat-timing-bad clock-skew-bad
+	$(MAKE) check-layout check-layout-bad
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of every level, from the routed
+# databases and the sign-off extraction
+VIEWS := $(BUILD)/views
+
+views: gds $(foreach part,$(PARTITIONS),$(part)-abstract)
+	@mkdir -p $(VIEWS)
+	@for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/6_final.gds $(VIEWS)/$$level.gds; \
+	  cp $(BUILD)/$$level/6_final.v $(VIEWS)/$$level.v; \
+	  cp $(BUILD)/$$level/6_final.func.sdc $(VIEWS)/$$level.func.sdc; \
+	  cp $(BUILD)/$$level/6_final.shift.sdc $(VIEWS)/$$level.shift.sdc; \
+	  for corner in SS TT FF; do \
+	    spef=$(BUILD)/signoff/$$level-full/parasitics/$$corner.spef; \
+	    test -f $$spef || { echo "$$spef is missing: run make signoff first"; exit 1; }; \
+	    cp $$spef $(VIEWS)/$$level.$$corner.spef; \
+	  done; \
+	done
+	@for part in $(PARTITIONS); do \
+	  cp $(BUILD)/$$part/$$part.lef $(VIEWS)/; \
+	  cp $(BUILD)/$$part/$${part}_ss.lib $(BUILD)/$$part/$${part}_tt.lib $(BUILD)/$$part/$${part}_ff.lib $(VIEWS)/; \
+	done
+	@ls $(VIEWS)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
