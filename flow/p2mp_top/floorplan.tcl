@@ -84,6 +84,54 @@ foreach block $slices index {0 1 2 3} {
 }
 set walker_x [snap_up [expr {($die_width - $walker_width) / 2.0}] $block_grid]
 set walker_y [expr {floor(($slice_y + $slice_height + $walker_gap) / $block_grid) * $block_grid}]
+
+# The router takes an access point on an edge pin only where an M2 track
+# crosses the pin with half a wire width to spare. On a multiple of the row
+# height the track runs along the walker's north edge and its M3 pins get
+# none (DRT-0073), so the walker steps down by the M4 pitch, which keeps
+# its side pins on track, until every edge pin is crossed.
+set m2        [[ord::get_db_tech] findLayer M2]
+set m2_tracks [[[ord::get_db_block] findTrackGrid $m2] getGridY]
+set m2_margin [expr {[$m2 getWidth] / 2}]
+set pin_spans {}
+foreach mterm [$walker getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] == "M3"} {
+        lappend pin_spans [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+set pin_spans [lsort -unique $pin_spans]
+set step [expr {round([[[ord::get_db_tech] findLayer $pin_layer_h] getPitch])}]
+set y    [expr {round($walker_y * $dbu)}]
+for {set tries 0} {$tries < 20} {incr tries} {
+  set crossed 1
+  foreach span $pin_spans {
+    lassign $span low high
+    set found 0
+    foreach track $m2_tracks {
+      if {$track >= $y + $low + $m2_margin && $track <= $y + $high - $m2_margin} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      set crossed 0
+      break
+    }
+  }
+  if {$crossed} {
+    break
+  }
+  set y [expr {$y - $step}]
+}
+if {!$crossed} {
+  error "no walker position within [expr {20 * $step / double($dbu)}] um crosses every edge pin with an M2 track"
+}
+set walker_y [expr {$y / double($dbu)}]
+puts [format "  walker at y %.3f um, channel %.3f um" $walker_y [expr {$walker_y - $slice_y - $slice_height}]]
 place_macro -macro_name [get_full_name [lindex $walkers 0]] -location "$walker_x $walker_y" -orientation R0 -exact
 
 foreach inst [[ord::get_db_block] getInsts] {
