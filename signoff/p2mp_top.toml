@@ -31,6 +31,101 @@ synth = "build/p2mp_top/synth.v"
 def   = "build/p2mp_top/6_final.def"
 gds   = "build/p2mp_top/6_final.gds"
 
+# The top is fed from a bump grid on M9. Each rail has a bump on every
+# other M9 strap, 43.2 um apart along x and y, with the rails interleaved,
+# and each bump feeds five points over 16 um of its strap. The M9 straps
+# stand at 7.52 um (VDD) and 4.32 um (VSS) plus multiples of 21.6 um, as
+# flow/p2mp_top/pdn.tcl lays them.
+[power]
+sources.VDD = [
+  ["M9", 7.52, 13.6], ["M9", 7.52, 17.6], ["M9", 7.52, 21.6], ["M9", 7.52, 25.6], ["M9", 7.52, 29.6],
+  ["M9", 7.52, 56.8], ["M9", 7.52, 60.8], ["M9", 7.52, 64.8], ["M9", 7.52, 68.8], ["M9", 7.52, 72.8],
+  ["M9", 7.52, 100.0], ["M9", 7.52, 104.0], ["M9", 7.52, 108.0], ["M9", 7.52, 112.0], ["M9", 7.52, 116.0],
+  ["M9", 7.52, 143.2], ["M9", 7.52, 147.2], ["M9", 7.52, 151.2], ["M9", 7.52, 155.2], ["M9", 7.52, 159.2],
+  ["M9", 7.52, 186.4], ["M9", 7.52, 190.4], ["M9", 7.52, 194.4], ["M9", 7.52, 198.4], ["M9", 7.52, 202.4],
+  ["M9", 7.52, 229.6], ["M9", 7.52, 233.6], ["M9", 7.52, 237.6], ["M9", 7.52, 241.6], ["M9", 7.52, 245.6],
+  ["M9", 50.72, 13.6], ["M9", 50.72, 17.6], ["M9", 50.72, 21.6], ["M9", 50.72, 25.6], ["M9", 50.72, 29.6],
+  ["M9", 50.72, 56.8], ["M9", 50.72, 60.8], ["M9", 50.72, 64.8], ["M9", 50.72, 68.8], ["M9", 50.72, 72.8],
+  ["M9", 50.72, 100.0], ["M9", 50.72, 104.0], ["M9", 50.72, 108.0], ["M9", 50.72, 112.0], ["M9", 50.72, 116.0],
+  ["M9", 50.72, 143.2], ["M9", 50.72, 147.2], ["M9", 50.72, 151.2], ["M9", 50.72, 155.2], ["M9", 50.72, 159.2],
+  ["M9", 50.72, 186.4], ["M9", 50.72, 190.4], ["M9", 50.72, 194.4], ["M9", 50.72, 198.4], ["M9", 50.72, 202.4],
+  ["M9", 50.72, 229.6], ["M9", 50.72, 233.6], ["M9", 50.72, 237.6], ["M9", 50.72, 241.6], ["M9", 50.72, 245.6],
+  ["M9", 93.92, 13.6], ["M9", 93.92, 17.6], ["M9", 93.92, 21.6], ["M9", 93.92, 25.6], ["M9", 93.92, 29.6],
+  ["M9", 93.92, 56.8], ["M9", 93.92, 60.8], ["M9", 93.92, 64.8], ["M9", 93.92, 68.8], ["M9", 93.92, 72.8],
+  ["M9", 93.92, 100.0], ["M9", 93.92, 104.0], ["M9", 93.92, 108.0], ["M9", 93.92, 112.0], ["M9", 93.92, 116.0],
+  ["M9", 93.92, 143.2], ["M9", 93.92, 147.2], ["M9", 93.92, 151.2], ["M9", 93.92, 155.2], ["M9", 93.92, 159.2],
+  ["M9", 93.92, 186.4], ["M9", 93.92, 190.4], ["M9", 93.92, 194.4], ["M9", 93.92, 198.4], ["M9", 93.92, 202.4],
+  ["M9", 93.92, 229.6], ["M9", 93.92, 233.6], ["M9", 93.92, 237.6], ["M9", 93.92, 241.6], ["M9", 93.92, 245.6],
+  ["M9", 137.12, 13.6], ["M9", 137.12, 17.6], ["M9", 137.12, 21.6], ["M9", 137.12, 25.6], ["M9", 137.12, 29.6],
+  ["M9", 137.12, 56.8], ["M9", 137.12, 60.8], ["M9", 137.12, 64.8], ["M9", 137.12, 68.8], ["M9", 137.12, 72.8],
+  ["M9", 137.12, 100.0], ["M9", 137.12, 104.0], ["M9", 137.12, 108.0], ["M9", 137.12, 112.0], ["M9", 137.12, 116.0],
+  ["M9", 137.12, 143.2], ["M9", 137.12, 147.2], ["M9", 137.12, 151.2], ["M9", 137.12, 155.2], ["M9", 137.12, 159.2],
+  ["M9", 137.12, 186.4], ["M9", 137.12, 190.4], ["M9", 137.12, 194.4], ["M9", 137.12, 198.4], ["M9", 137.12, 202.4],
+  ["M9", 137.12, 229.6], ["M9", 137.12, 233.6], ["M9", 137.12, 237.6], ["M9", 137.12, 241.6], ["M9", 137.12, 245.6],
+  ["M9", 180.32, 13.6], ["M9", 180.32, 17.6], ["M9", 180.32, 21.6], ["M9", 180.32, 25.6], ["M9", 180.32, 29.6],
+  ["M9", 180.32, 56.8], ["M9", 180.32, 60.8], ["M9", 180.32, 64.8], ["M9", 180.32, 68.8], ["M9", 180.32, 72.8],
+  ["M9", 180.32, 100.0], ["M9", 180.32, 104.0], ["M9", 180.32, 108.0], ["M9", 180.32, 112.0], ["M9", 180.32, 116.0],
+  ["M9", 180.32, 143.2], ["M9", 180.32, 147.2], ["M9", 180.32, 151.2], ["M9", 180.32, 155.2], ["M9", 180.32, 159.2],
+  ["M9", 180.32, 186.4], ["M9", 180.32, 190.4], ["M9", 180.32, 194.4], ["M9", 180.32, 198.4], ["M9", 180.32, 202.4],
+  ["M9", 180.32, 229.6], ["M9", 180.32, 233.6], ["M9", 180.32, 237.6], ["M9", 180.32, 241.6], ["M9", 180.32, 245.6],
+  ["M9", 223.52, 13.6], ["M9", 223.52, 17.6], ["M9", 223.52, 21.6], ["M9", 223.52, 25.6], ["M9", 223.52, 29.6],
+  ["M9", 223.52, 56.8], ["M9", 223.52, 60.8], ["M9", 223.52, 64.8], ["M9", 223.52, 68.8], ["M9", 223.52, 72.8],
+  ["M9", 223.52, 100.0], ["M9", 223.52, 104.0], ["M9", 223.52, 108.0], ["M9", 223.52, 112.0], ["M9", 223.52, 116.0],
+  ["M9", 223.52, 143.2], ["M9", 223.52, 147.2], ["M9", 223.52, 151.2], ["M9", 223.52, 155.2], ["M9", 223.52, 159.2],
+  ["M9", 223.52, 186.4], ["M9", 223.52, 190.4], ["M9", 223.52, 194.4], ["M9", 223.52, 198.4], ["M9", 223.52, 202.4],
+  ["M9", 223.52, 229.6], ["M9", 223.52, 233.6], ["M9", 223.52, 237.6], ["M9", 223.52, 241.6], ["M9", 223.52, 245.6],
+  ["M9", 266.72, 13.6], ["M9", 266.72, 17.6], ["M9", 266.72, 21.6], ["M9", 266.72, 25.6], ["M9", 266.72, 29.6],
+  ["M9", 266.72, 56.8], ["M9", 266.72, 60.8], ["M9", 266.72, 64.8], ["M9", 266.72, 68.8], ["M9", 266.72, 72.8],
+  ["M9", 266.72, 100.0], ["M9", 266.72, 104.0], ["M9", 266.72, 108.0], ["M9", 266.72, 112.0], ["M9", 266.72, 116.0],
+  ["M9", 266.72, 143.2], ["M9", 266.72, 147.2], ["M9", 266.72, 151.2], ["M9", 266.72, 155.2], ["M9", 266.72, 159.2],
+  ["M9", 266.72, 186.4], ["M9", 266.72, 190.4], ["M9", 266.72, 194.4], ["M9", 266.72, 198.4], ["M9", 266.72, 202.4],
+  ["M9", 266.72, 229.6], ["M9", 266.72, 233.6], ["M9", 266.72, 237.6], ["M9", 266.72, 241.6], ["M9", 266.72, 245.6],
+]
+sources.VSS = [
+  ["M9", 25.92, 13.6], ["M9", 25.92, 17.6], ["M9", 25.92, 21.6], ["M9", 25.92, 25.6], ["M9", 25.92, 29.6],
+  ["M9", 25.92, 56.8], ["M9", 25.92, 60.8], ["M9", 25.92, 64.8], ["M9", 25.92, 68.8], ["M9", 25.92, 72.8],
+  ["M9", 25.92, 100.0], ["M9", 25.92, 104.0], ["M9", 25.92, 108.0], ["M9", 25.92, 112.0], ["M9", 25.92, 116.0],
+  ["M9", 25.92, 143.2], ["M9", 25.92, 147.2], ["M9", 25.92, 151.2], ["M9", 25.92, 155.2], ["M9", 25.92, 159.2],
+  ["M9", 25.92, 186.4], ["M9", 25.92, 190.4], ["M9", 25.92, 194.4], ["M9", 25.92, 198.4], ["M9", 25.92, 202.4],
+  ["M9", 25.92, 229.6], ["M9", 25.92, 233.6], ["M9", 25.92, 237.6], ["M9", 25.92, 241.6], ["M9", 25.92, 245.6],
+  ["M9", 69.12, 13.6], ["M9", 69.12, 17.6], ["M9", 69.12, 21.6], ["M9", 69.12, 25.6], ["M9", 69.12, 29.6],
+  ["M9", 69.12, 56.8], ["M9", 69.12, 60.8], ["M9", 69.12, 64.8], ["M9", 69.12, 68.8], ["M9", 69.12, 72.8],
+  ["M9", 69.12, 100.0], ["M9", 69.12, 104.0], ["M9", 69.12, 108.0], ["M9", 69.12, 112.0], ["M9", 69.12, 116.0],
+  ["M9", 69.12, 143.2], ["M9", 69.12, 147.2], ["M9", 69.12, 151.2], ["M9", 69.12, 155.2], ["M9", 69.12, 159.2],
+  ["M9", 69.12, 186.4], ["M9", 69.12, 190.4], ["M9", 69.12, 194.4], ["M9", 69.12, 198.4], ["M9", 69.12, 202.4],
+  ["M9", 69.12, 229.6], ["M9", 69.12, 233.6], ["M9", 69.12, 237.6], ["M9", 69.12, 241.6], ["M9", 69.12, 245.6],
+  ["M9", 112.32, 13.6], ["M9", 112.32, 17.6], ["M9", 112.32, 21.6], ["M9", 112.32, 25.6], ["M9", 112.32, 29.6],
+  ["M9", 112.32, 56.8], ["M9", 112.32, 60.8], ["M9", 112.32, 64.8], ["M9", 112.32, 68.8], ["M9", 112.32, 72.8],
+  ["M9", 112.32, 100.0], ["M9", 112.32, 104.0], ["M9", 112.32, 108.0], ["M9", 112.32, 112.0], ["M9", 112.32, 116.0],
+  ["M9", 112.32, 143.2], ["M9", 112.32, 147.2], ["M9", 112.32, 151.2], ["M9", 112.32, 155.2], ["M9", 112.32, 159.2],
+  ["M9", 112.32, 186.4], ["M9", 112.32, 190.4], ["M9", 112.32, 194.4], ["M9", 112.32, 198.4], ["M9", 112.32, 202.4],
+  ["M9", 112.32, 229.6], ["M9", 112.32, 233.6], ["M9", 112.32, 237.6], ["M9", 112.32, 241.6], ["M9", 112.32, 245.6],
+  ["M9", 155.52, 13.6], ["M9", 155.52, 17.6], ["M9", 155.52, 21.6], ["M9", 155.52, 25.6], ["M9", 155.52, 29.6],
+  ["M9", 155.52, 56.8], ["M9", 155.52, 60.8], ["M9", 155.52, 64.8], ["M9", 155.52, 68.8], ["M9", 155.52, 72.8],
+  ["M9", 155.52, 100.0], ["M9", 155.52, 104.0], ["M9", 155.52, 108.0], ["M9", 155.52, 112.0], ["M9", 155.52, 116.0],
+  ["M9", 155.52, 143.2], ["M9", 155.52, 147.2], ["M9", 155.52, 151.2], ["M9", 155.52, 155.2], ["M9", 155.52, 159.2],
+  ["M9", 155.52, 186.4], ["M9", 155.52, 190.4], ["M9", 155.52, 194.4], ["M9", 155.52, 198.4], ["M9", 155.52, 202.4],
+  ["M9", 155.52, 229.6], ["M9", 155.52, 233.6], ["M9", 155.52, 237.6], ["M9", 155.52, 241.6], ["M9", 155.52, 245.6],
+  ["M9", 198.72, 13.6], ["M9", 198.72, 17.6], ["M9", 198.72, 21.6], ["M9", 198.72, 25.6], ["M9", 198.72, 29.6],
+  ["M9", 198.72, 56.8], ["M9", 198.72, 60.8], ["M9", 198.72, 64.8], ["M9", 198.72, 68.8], ["M9", 198.72, 72.8],
+  ["M9", 198.72, 100.0], ["M9", 198.72, 104.0], ["M9", 198.72, 108.0], ["M9", 198.72, 112.0], ["M9", 198.72, 116.0],
+  ["M9", 198.72, 143.2], ["M9", 198.72, 147.2], ["M9", 198.72, 151.2], ["M9", 198.72, 155.2], ["M9", 198.72, 159.2],
+  ["M9", 198.72, 186.4], ["M9", 198.72, 190.4], ["M9", 198.72, 194.4], ["M9", 198.72, 198.4], ["M9", 198.72, 202.4],
+  ["M9", 198.72, 229.6], ["M9", 198.72, 233.6], ["M9", 198.72, 237.6], ["M9", 198.72, 241.6], ["M9", 198.72, 245.6],
+  ["M9", 241.92, 13.6], ["M9", 241.92, 17.6], ["M9", 241.92, 21.6], ["M9", 241.92, 25.6], ["M9", 241.92, 29.6],
+  ["M9", 241.92, 56.8], ["M9", 241.92, 60.8], ["M9", 241.92, 64.8], ["M9", 241.92, 68.8], ["M9", 241.92, 72.8],
+  ["M9", 241.92, 100.0], ["M9", 241.92, 104.0], ["M9", 241.92, 108.0], ["M9", 241.92, 112.0], ["M9", 241.92, 116.0],
+  ["M9", 241.92, 143.2], ["M9", 241.92, 147.2], ["M9", 241.92, 151.2], ["M9", 241.92, 155.2], ["M9", 241.92, 159.2],
+  ["M9", 241.92, 186.4], ["M9", 241.92, 190.4], ["M9", 241.92, 194.4], ["M9", 241.92, 198.4], ["M9", 241.92, 202.4],
+  ["M9", 241.92, 229.6], ["M9", 241.92, 233.6], ["M9", 241.92, 237.6], ["M9", 241.92, 241.6], ["M9", 241.92, 245.6],
+  ["M9", 285.12, 13.6], ["M9", 285.12, 17.6], ["M9", 285.12, 21.6], ["M9", 285.12, 25.6], ["M9", 285.12, 29.6],
+  ["M9", 285.12, 56.8], ["M9", 285.12, 60.8], ["M9", 285.12, 64.8], ["M9", 285.12, 68.8], ["M9", 285.12, 72.8],
+  ["M9", 285.12, 100.0], ["M9", 285.12, 104.0], ["M9", 285.12, 108.0], ["M9", 285.12, 112.0], ["M9", 285.12, 116.0],
+  ["M9", 285.12, 143.2], ["M9", 285.12, 147.2], ["M9", 285.12, 151.2], ["M9", 285.12, 155.2], ["M9", 285.12, 159.2],
+  ["M9", 285.12, 186.4], ["M9", 285.12, 190.4], ["M9", 285.12, 194.4], ["M9", 285.12, 198.4], ["M9", 285.12, 202.4],
+  ["M9", 285.12, 229.6], ["M9", 285.12, 233.6], ["M9", 285.12, 237.6], ["M9", 285.12, 241.6], ["M9", 285.12, 245.6],
+]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
