@@ -83,10 +83,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/p2mp_model_pkg.sv",
-  "macros": [
-    "fakeram_256x128",
-    "fakeram_256x64"
-  ],
+  "macros": ["fakeram_256x128", "fakeram_256x64", "lsp_slice", "repl_walker"],
   "platform": "asap7",
   "flow": null,
   "goal": null,
