@@ -78,9 +78,9 @@ set_input_delay  {*}$core -max 470 $scan_in_ports
 set_input_delay  {*}$core -min 0   $scan_in_ports
 
 # Scan outputs carry data only in shift mode, where they have 3 ns. Here they
-# keep a bound of the whole period, because the chains of the east slices
-# cross the die to the west test pins and no receiver samples them.
-set_output_delay {*}$core -max 0   $scan_out_ports
+# keep a bound of the period less 100 ps, because the chains of the east
+# slices cross the die to the west test pins and no receiver samples them.
+set_output_delay {*}$core -max 100 $scan_out_ports
 set_output_delay {*}$core -min 0   $scan_out_ports
 
 # ----------------------------------------------------------------------------

@@ -23,6 +23,36 @@ name = "shift"
 sdc  = ["constraints/p2mp_top.shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Port budgets beside the locked ones
+# --------------------------------------------------------------------------
+
+# Every port is driven and loaded as the specification's top ports are.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Scan inputs take the boundary split in functional mode. Scan outputs are
+# sampled only in shift mode, so in functional mode they keep a bound of
+# the period less 100 ps.
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.100]
+
+# In shift mode every port has 3 ns.
+[[timing.port]]
+name      = ["ing*", "egr_*", "fail_map*", "ring_in_*", "ring_out_*", "scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# --------------------------------------------------------------------------
 # Layout
 # --------------------------------------------------------------------------
 
