@@ -22,6 +22,9 @@ flow_sdcs     = $(FLOW_SDC_DIR)/$(1).func.sdc $(FLOW_SDC_DIR)/$(1).shift.sdc
 flow_gds      = $(if $(filter p2mp_top,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(part)/6_gds.stamp))
 flow_blocks   = $(if $(filter p2mp_top,$(1)),$(foreach part,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(part)/abstract.stamp))
 
+# A level's own copy of a stage script, where it has one, replaces the shared one.
+flow_script   = $(or $(wildcard flow/$(1)/$(2).tcl),flow/$(2).tcl)
+
 .PHONY: flow-force
 flow-force:
 
@@ -78,13 +81,13 @@ $(FLOW_BUILD)/$(1)/placed.def $(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)
 	@test -f $$@
 
 $(FLOW_BUILD)/$(1)/4_cts.stamp: $(FLOW_BUILD)/$(1)/3_place.stamp flow-force
-	$$(call flow_stage,$(1),4_cts,flow/cts.tcl,$(call flow_settings,$(1)) $(FLOW_SCENES) $(call flow_sdcs,$(1)) $(FLOW_BUILD)/$(1)/3_place.stamp,$(FLOW_BUILD)/$(1)/4_cts.odb)
+	$$(call flow_stage,$(1),4_cts,$(call flow_script,$(1),cts),$(call flow_settings,$(1)) $(FLOW_SCENES) $(call flow_sdcs,$(1)) $(FLOW_BUILD)/$(1)/3_place.stamp,$(FLOW_BUILD)/$(1)/4_cts.odb)
 
 $(FLOW_BUILD)/$(1)/5_1_grt.stamp: $(FLOW_BUILD)/$(1)/4_cts.stamp flow-force
-	$$(call flow_stage,$(1),5_1_grt,flow/global_route.tcl,$(call flow_settings,$(1)) $(FLOW_SCENES) $(call flow_sdcs,$(1)) $(FLOW_BUILD)/$(1)/4_cts.stamp,$(FLOW_BUILD)/$(1)/5_1_grt.odb)
+	$$(call flow_stage,$(1),5_1_grt,$(call flow_script,$(1),global_route),$(call flow_settings,$(1)) $(FLOW_SCENES) $(call flow_sdcs,$(1)) $(FLOW_BUILD)/$(1)/4_cts.stamp,$(FLOW_BUILD)/$(1)/5_1_grt.odb)
 
 $(FLOW_BUILD)/$(1)/6_final.stamp: $(FLOW_BUILD)/$(1)/5_1_grt.stamp flow-force
-	$$(call flow_stage,$(1),6_final,flow/route.tcl,$(call flow_settings,$(1)) $(FLOW_SCENES) $(call flow_sdcs,$(1)) $(FLOW_BUILD)/$(1)/5_1_grt.stamp,$(FLOW_BUILD)/$(1)/6_final.def)
+	$$(call flow_stage,$(1),6_final,$(call flow_script,$(1),route),$(call flow_settings,$(1)) $(FLOW_SCENES) $(call flow_sdcs,$(1)) $(FLOW_BUILD)/$(1)/5_1_grt.stamp,$(FLOW_BUILD)/$(1)/6_final.def)
 
 $(FLOW_BUILD)/$(1)/6_gds.stamp: $(FLOW_BUILD)/$(1)/6_final.stamp $(call flow_gds,$(1)) flow-force
 	$$(call flow_stage,$(1),6_gds,flow/gds.py,$(FLOW_BUILD)/$(1)/6_final.stamp $(call flow_gds,$(1)),$(FLOW_BUILD)/$(1)/6_final.gds,,$(PYTHON))

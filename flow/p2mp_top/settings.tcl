@@ -48,3 +48,19 @@ set supply_pin_layer M9
 # Chains 0 to 19 run inside the partitions; the top stitches its own.
 set scan_chains      {{clk 3 20} {ring_clk 1 23}}
 set sync_expected    1
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The channel between slices and walker runs east-west, so M2, M4 and M6
+# carry it while M3, M5 and M7 stay nearly empty. M2 keeps half its tracks
+# for pin access and the rails' vias.
+set layer_adjustments {
+  M2 0.50
+  M3 0.25
+  M4 0.25
+  M5 0.25
+  M6 0.15
+  M7 0.25
+}
