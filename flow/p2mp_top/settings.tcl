@@ -64,3 +64,13 @@ set layer_adjustments {
   M6 0.15
   M7 0.25
 }
+
+# ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+
+# Hold between the merge buffers' scan flops lost 7.4 ps from global to
+# detailed route, and sign-off read it 5.1 ps below the router's extraction
+# (-2.5 ps at FF). A margin of 25 ps at global route took 2,362 buffers and
+# still missed, so the last hold is mended on the extracted route instead.
+set eco_hold_margin  8
