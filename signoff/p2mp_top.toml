@@ -212,7 +212,7 @@ reason = "The request words stay unchanged while the request is high, and the co
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.u_cross.response_word*", "u_ring.u_cross.response_status*", "u_ring.u_cross.ev_mask*"]
+from   = ["u_ring.u_cross.response_word*", "u_ring.u_cross.rsp_status*", "u_ring.u_cross.ev_mask*"]
 to     = ["u_ring.u_port.data_word*", "u_ring.u_port.response_status*", "u_ring.u_port.event_mask*"]
 reason = "The core holds the response and the event mask until the ring side has seen the acknowledge or event request, and only then are they copied."
 
