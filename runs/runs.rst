@@ -29,6 +29,8 @@ stage does not give.
    5    repl_walker  71c130a   sign-off      +170       0     +3.0   0        0      926     partition-signoff.rst
    6    lsp_slice    37ef61a   sign-off      +213       0     +6.5   0        0      1,414   partition-signoff.rst
    7    p2mp_top     71c130a   global route  +62        --    -19.5  0 (1)    --     --      top-route.rst
+   8    p2mp_top     50f6b2b   sign-off      +81.3      0     -2.5   0        1      1,971   top-route.rst
+   9    p2mp_top     835affc   sign-off      +80.1      0     +11.5  0        1      2,035   top-route.rst
    ==== ============ ========= ============= ========== ===== ====== ======== ====== ======= ==========================
 
 (1) No real overflow, but 15,948 tracks over the adjusted capacity on 10,285
