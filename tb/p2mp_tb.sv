@@ -97,6 +97,7 @@ module p2mp_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "smoke";
     ring_period_ns = test_name == "ring" || test_name == "ring_reset" ? 10.0 : 2.9;
+    random_nodes   = test_name != "ring" && test_name != "limit";
   end
 
   initial begin
@@ -320,6 +321,38 @@ module p2mp_tb;
     clear_registers();
   endtask
 
+  // Register write that clears one register, in the model as well
+  task automatic clear_one(int target, int index, bit [31:0] value);
+    reg_write(target, index, value);
+    if (target < SLICES && index == 0)
+      slice_parity_errors[target] = '0;
+    if (target < SLICES && index == 1)
+      slice_first_error[target] = '0;
+    if (target == WALKER && index == 1)
+      walker_parity_errors = '0;
+    if (target == WALKER && index == 2)
+      walker_limit_errors = '0;
+    if (target == WALKER && index == 3)
+      walker_first_error = '0;
+  endtask
+
+  function automatic bit [31:0] model_register(int target, int index);
+    if (target < SLICES)
+      return index == 0 ? {16'h0, slice_parity_errors[target]} : slice_first_error[target];
+    case (index)
+      1:       return {16'h0, walker_parity_errors};
+      2:       return {16'h0, walker_limit_errors};
+      3:       return walker_first_error;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // Error registers of one partition, indexes 0 and 1 of a slice, 1 to 3 of the walker
+  task automatic check_partition_registers(int target);
+    for (int index = target == WALKER ? 1 : 0; index <= (target == WALKER ? 3 : 1); index++)
+      reg_expect(target, index, model_register(target, index), $sformatf("register %0d", index));
+  endtask
+
   // ==========================================================================
   // Table contents
   // ==========================================================================
@@ -335,10 +368,44 @@ module p2mp_tb;
     return 20'($urandom_range(20'hFFFFF, 1));
   endfunction
 
+  // Nodes at random over the table, or in order where a run needs neighbours
+  bit         random_nodes;
+  bit         node_used [int];
+  int         used_nodes[$];
+
+  function automatic void take_node(int pointer);
+    node_used[pointer] = 1'b1;
+    used_nodes.push_back(pointer);
+  endfunction
+
   function automatic int alloc_node();
     int pointer;
-    pointer   = next_node;
-    next_node = next_node + 1;
+    if (random_nodes) begin
+      do
+        pointer = $urandom_range(NODES - 1, 8);
+      while (node_used.exists(pointer));
+    end else begin
+      while (node_used.exists(next_node))
+        next_node++;
+      pointer   = next_node;
+      next_node = next_node + 1;
+    end
+    take_node(pointer);
+    return pointer;
+  endfunction
+
+  // Node in one bank, at a row of the upper half (pointer 1024 and above) or the lower
+  function automatic int alloc_in_bank(int bank, bit upper = 1'b0, bit any_row = 1'b1);
+    int pointer;
+    do begin
+      if (any_row)
+        pointer = NODE_BANKS * $urandom_range(ROWS - 1, 1) + bank;
+      else if (upper)
+        pointer = NODE_BANKS * $urandom_range(ROWS - 1, ROWS / 2) + bank;
+      else
+        pointer = NODE_BANKS * $urandom_range(ROWS / 2 - 1, 1) + bank;
+    end while (node_used.exists(pointer));
+    take_node(pointer);
     return pointer;
   endfunction
 
@@ -368,6 +435,65 @@ module p2mp_tb;
     root = 11'(pointers[0]);
     tree_root.push_back(root);
     tree_size.push_back(links.size());
+  endtask
+
+  // One list through every ordered pair of node banks twice, first into
+  // rows of the upper half, then into the lower. The banks follow the
+  // prefer-largest de Bruijn order, which holds each pair once and ends in
+  // bank 0 again.
+  task automatic add_bank_tour(output bit [10:0] root);
+    int        banks[$];
+    int        pointers[$];
+    bit [63:0] pair_used;
+    int        pairs;
+    bit [63:0] word;
+
+    banks.push_back(0);
+    for (int step = 0; step < NODE_BANKS * NODE_BANKS; step++) begin
+      int next;
+      next = -1;
+      for (int b = NODE_BANKS - 1; b >= 0; b--)
+        if (next < 0 && !pair_used[NODE_BANKS * banks[$] + b])
+          next = b;
+      if (next >= 0) begin
+        pair_used[NODE_BANKS * banks[$] + next] = 1'b1;
+        banks.push_back(next);
+      end
+    end
+    pairs = $countones(pair_used);
+    check(pairs == NODE_BANKS * NODE_BANKS && banks[$] == 0,
+          $sformatf("bank tour holds %0d bank pairs and ends in bank %0d", pairs, banks[$]));
+
+    // Root in the lower half, so the first pass enters the upper half
+    pointers.push_back(alloc_in_bank(0, 1'b0, 1'b0));
+    for (int pass = 0; pass < 2; pass++)
+      for (int i = 1; i < banks.size(); i++)
+        pointers.push_back(alloc_in_bank(banks[i], pass == 0, 1'b0));
+    foreach (pointers[i]) begin
+      bit last;
+      last = i == pointers.size() - 1;
+      word = make_node(6'($urandom_range(63)), random_label(), last ? 11'(pointers[0]) : 11'(pointers[i + 1]),
+                       11'h0, last, 1'b0);
+      node_write_ok(pointers[i], word);
+    end
+    root = 11'(pointers[0]);
+    tree_root.push_back(root);
+    tree_size.push_back(pointers.size());
+  endtask
+
+  // Protected branches on every link, eight trees of eight
+  task automatic add_link_spread(output bit [10:0] roots[8]);
+    int links[$];
+    int bypass_links[$];
+    for (int t = 0; t < 8; t++) begin
+      links.delete();
+      bypass_links.delete();
+      for (int i = 0; i < 8; i++) begin
+        links.push_back(8 * t + (3 * i + t) % 8);
+        bypass_links.push_back($urandom_range(63));
+      end
+      add_tree(links, bypass_links, roots[t]);
+    end
   endtask
 
   task automatic add_random_tree(int branches, int failed_percent, int bypass_percent);
@@ -449,6 +575,8 @@ module p2mp_tb;
     tree_root.delete();
     tree_size.delete();
     next_node = 8;
+    used_nodes.delete();
+    node_used.delete();
   endtask
 
   // Common set-up of failed links, trees and contexts
@@ -597,10 +725,13 @@ module p2mp_tb;
   endtask
 
   task automatic run_workload();
+    bit [10:0] root;
     int     per_slice;
     longint cycles;
     real    figure;
     standard_tables(24, 8, 16);
+    add_bank_tour(root);
+    add_context(0, random_label(), 12'($urandom_range(4095)), 16'($urandom), root, 1'b0);
     per_slice = 1100;
     traffic(per_slice, 85);
 
@@ -645,24 +776,50 @@ module p2mp_tb;
     $display("FIGURE first_copy_latency_cycles %0d", latency_max);
   endtask
 
+  // Descriptors a slice accepts until its ready falls, then none for 100 cycles
+  task automatic count_until_full(int slice, longint base, output longint held);
+    int waited;
+    waited = 0;
+    while (ing_ready[slice] !== 1'b0 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    held = packets_accepted[slice] - base;
+    check(ing_ready[slice] === 1'b0, $sformatf("slice %0d queue never full against a stalled egress", slice));
+    wait_cycles(100);
+    check(packets_accepted[slice] - base == held,
+          $sformatf("slice %0d took %0d descriptors after its ready fell", slice, packets_accepted[slice] - base - held));
+  endtask
+
   task automatic run_burst();
     longint start;
     longint accepted;
+    longint start_accepted [SLICES];
     real    figure;
-    bit     seen_full;
+    longint held;
     standard_tables(2, 2, 2);
 
-    // Fill slice 0 against a stalled egress
+    // Fill slice 0 against a stalled egress. Its ready may fall only with the
+    // 24 queued descriptors, the 6 credited lookups and the 6 release notices
+    // of the egress buffer accepted.
     egress_mode = 2;
+    start_accepted = packets_accepted;
     for (int i = 0; i < 120; i++)
       send(0, miss_desc(0));
-    seen_full = 1'b0;
-    repeat (300) begin
-      @(negedge clk);
-      if (ing_ready[0] === 1'b0)
-        seen_full = 1'b1;
+    count_until_full(0, start_accepted[0], held);
+    check(held >= 24 + 6 + 6, $sformatf("slice 0 ready fell after %0d descriptors, at least 36 expected", held));
+    $display("slice 0 held %0d descriptors against a stalled egress", held);
+
+    // Behind a full merge and walker, every other slice holds exactly its queue
+    // and its credited lookups
+    for (int s = 1; s < SLICES; s++)
+      for (int i = 0; i < 40; i++)
+        send(s, miss_desc(s));
+    for (int s = 1; s < SLICES; s++) begin
+      count_until_full(s, start_accepted[s], held);
+      check(held == 24 + 6, $sformatf("slice %0d ready fell after %0d descriptors, expected 30", s, held));
     end
-    check(seen_full, "slice 0 queue never full against a stalled egress");
+    drop_queued();
     egress_mode = 0;
     drain(2000);
 
@@ -779,6 +936,31 @@ module p2mp_tb;
       egress_mode = 0;
       drain(300);
     end
+
+    // Protected branches on every link, each walked with its bit clear and set
+    begin
+      bit [10:0] roots [8];
+      bit [63:0] maps [4];
+      add_link_spread(roots);
+      for (int t = 0; t < 8; t++)
+        add_context(t % 4, 20'h70000 + 20'(t), 12'h070, 16'h0700 + 16'(t), roots[t], 1'b0);
+      maps = '{64'h0, ~64'h0, 64'h5555_5555_5555_5555, 64'hAAAA_AAAA_AAAA_AAAA};
+      foreach (maps[m]) begin
+        set_fail_map(maps[m]);
+        wait_cycles(4);
+        for (int t = 0; t < 8; t++)
+          send(t % 4, make_desc(20'h70000 + 20'(t), 12'h070, new_handle(t % 4)));
+        drain(2000);
+      end
+      set_fail_map(failed_links);
+    end
+
+    // Every bank to every bank, above and below pointer 1024
+    add_bank_tour(root);
+    add_context(2, 20'h77777, 12'h007, 16'h0707, root, 1'b0);
+    for (int i = 0; i < 4; i++)
+      send(2, make_desc(20'h77777, 12'h007, new_handle(2)));
+    drain(2000);
   endtask
 
   // The last packet used the map sampled 2 cycles before its root read
@@ -991,7 +1173,7 @@ module p2mp_tb;
     traffic(260, 95);
     while (queued() + outstanding() > 30) begin
       int pointer;
-      pointer = 8 + $urandom_range(next_node - 9);
+      pointer = used_nodes[$urandom_range(used_nodes.size() - 1)];
       case ($urandom_range(3))
         0: node_write_ok(pointer, node[pointer]);
         1: node_read_check(pointer);
@@ -1008,6 +1190,25 @@ module p2mp_tb;
       endcase
     end
     drain(20000);
+
+    // Changed roots while the walks run, each word seen whole and in order
+    traffic(200, 95);
+    while (queued() + outstanding() > 30) begin
+      int        pointer;
+      bit [63:0] old_word;
+      bit [63:0] new_word;
+      pointer  = tree_root[$urandom_range(tree_root.size() - 1)];
+      old_word = node[pointer];
+      new_word = old_word;
+      new_word[25:6] = random_label();
+      new_word = with_parity(new_word);
+      node_change_begin(11'(pointer), new_word);
+      node_write_ok(pointer, new_word);
+      node_change_other = old_word;
+      wait_cycles($urandom_range(90, 60));
+    end
+    drain(20000);
+    node_change_active = 1'b0;
 
     // A new context while its key streams in
     desc = miss_desc(0);
@@ -1040,6 +1241,45 @@ module p2mp_tb;
     for (int i = 0; i < 10; i++)
       send(0, {new_handle(0), desc[31:0]});
     drain(1000);
+
+    // Walk pauses at egress, on a list held in bank 3 alone: no access, an
+    // access to bank 3, then one to bank 5
+    begin
+      int        pointers[$];
+      int        other;
+      int        lost;
+      int        expected [3];
+      longint    copies_before;
+      bit [10:0] pause_root;
+      for (int i = 0; i < 160; i++)
+        pointers.push_back(alloc_in_bank(3));
+      foreach (pointers[i]) begin
+        bit last;
+        last = i == pointers.size() - 1;
+        node_write_ok(pointers[i], make_node(6'($urandom_range(63)), random_label(),
+                                             last ? 11'(pointers[0]) : 11'(pointers[i + 1]), 11'h0, last, 1'b0));
+      end
+      other = alloc_in_bank(5);
+      node_write_ok(other, make_node(6'd1, random_label(), 11'h0, 11'h0, 1'b1, 1'b0));
+      pause_root = 11'(pointers[0]);
+      add_context(1, 20'h0C0DE, 12'h0C0, 16'h0C0D, pause_root, 1'b0);
+      expected = '{0, 2, 1};
+      for (int step = 0; step < 3; step++) begin
+        copies_before = copies_seen;
+        send(1, make_desc(20'h0C0DE, 12'h0C0, new_handle(1)));
+        while (copies_seen == copies_before)
+          @(negedge clk);
+        wait_cycles(4);
+        if (step != 0)
+          node_read_check(step == 1 ? pointers[100] : other);
+        drain(2000);
+        lost = int'(last_done_span) - last_done_copies;
+        check(last_done_copies == pointers.size(), $sformatf("pause list gave %0d copies", last_done_copies));
+        check(lost == expected[step], $sformatf("walk pause of %0d cycles at step %0d, expected %0d",
+                                                lost, step, expected[step]));
+        $display("walk pause: %0d cycles lost at step %0d", lost, step);
+      end
+    end
     check_registers();
   endtask
 
@@ -1308,6 +1548,72 @@ module p2mp_tb;
     end
     u_ring.idle(30);
     check_registers();
+    walker_error_order();
+    slice_error_order();
+  endtask
+
+  // Walker errors: node parity, limit, node parity again. FIRST_ERROR keeps
+  // the first, and each register write clears its own register alone.
+  task automatic walker_error_order();
+    int        links[$];
+    int        bypass_links[$];
+    bit [10:0] roots [2];
+    bit [63:0] word;
+    int        order[$];
+    clear_error_registers();
+    links = '{11, 12};
+    bypass_links = '{-1, -1};
+    for (int t = 0; t < 2; t++) begin
+      add_tree(links, bypass_links, roots[t]);
+      word = node[roots[t]];
+      word[40 + t] = ~word[40 + t];
+      node_write_ok(roots[t], word);
+      add_context(3, 20'h0100D + 20'(t), 12'h00D + 12'(t), 16'h0D0D + 16'(t), roots[t], 1'b0);
+    end
+
+    // Writes of the other registers first, then the reverse order after
+    // all three are set again
+    order = '{-1, 0, 7, 2, 1, 3, -1, 3, 1, 2};
+    foreach (order[step]) begin
+      if (order[step] < 0) begin
+        for (int walk = 0; walk < 3; walk++) begin
+          if (walk == 1)
+            send(0, make_desc(20'h0100A, 12'h00A, new_handle(0)));
+          else
+            send(3, make_desc(20'h0100D + 20'(walk / 2), 12'h00D + 12'(walk / 2), new_handle(3)));
+          drain(5000);
+        end
+        u_ring.idle(30);
+      end else begin
+        clear_one(WALKER, order[step], order[step] == 0 ? 32'h1 : 32'hFFFF_FFFF);
+      end
+      check_partition_registers(WALKER);
+    end
+  endtask
+
+  // Slice errors: two contexts with bad parity in different places, then a
+  // table read of the first
+  task automatic slice_error_order();
+    bit [31:0] key;
+    int        order[$];
+    for (int k = 0; k < 2; k++)
+      add_context(2, 20'h0100F + 20'(k), 12'h00F + 12'(k), 16'h0F0F + 16'(k), tree_root[0], 1'b1);
+    order = '{-1, 7, 1, -2, 0, 1};
+    foreach (order[step]) begin
+      if (order[step] < 0) begin
+        for (int k = order[step] == -1 ? 0 : 1; k < 2; k++) begin
+          send(2, make_desc(20'h0100F + 20'(k), 12'h00F + 12'(k), new_handle(2)));
+          drain(500);
+        end
+        key = key_of(20'h0100F, 12'h00F);
+        for (int b = 0; b < BANKS && order[step] == -1; b++)
+          slice_read_check(2, b, row_hash(b, key));
+        u_ring.idle(30);
+      end else begin
+        clear_one(2, order[step], 32'hFFFF_FFFF);
+      end
+      check_partition_registers(2);
+    end
   endtask
 
   // ==========================================================================

@@ -77,8 +77,10 @@ package p2mp_tb_pkg;
     walk_result  candidates[$];
     int          candidate_map[$];
     int          candidate_look[$];
+    bit          candidate_new[$];
     int          index;
     longint      first_visible;
+    longint      first_transfer;
   endclass
 
   packet   pending [SLICES][$];
@@ -100,9 +102,19 @@ package p2mp_tb_pkg;
   lookup_t    last_done_look;
   bit [31:0]  last_done_handle;
   longint     last_done_visible;
+  longint     last_done_span;
+  int         last_done_copies;
 
   // Table state seen by descriptors that met a table write
   bit      newer_state_seen [SLICES];
+
+  // Node being rewritten with a changed word. Walks may see the old or the
+  // new word, each whole, and none sees the old once one has seen the new.
+  bit        node_change_active;
+  bit [10:0] node_change_pointer;
+  bit [63:0] node_change_new;
+  bit [63:0] node_change_other;
+  bit        node_new_seen;
 
   // Latency
   int      latency_max;
@@ -165,10 +177,57 @@ package p2mp_tb_pkg;
                      desc[79], desc[78], desc[77:58], desc[57:38], desc[37:32], desc[31:0]);
   endfunction
 
+  // Walk of one lookup under one map, with the other word of a changed node if asked
+  function automatic void add_candidate(packet item, int look, int map, bit other_word);
+    bit [63:0] saved;
+    saved = node[node_change_pointer];
+    if (other_word)
+      node[node_change_pointer] = node_change_other;
+    item.candidates.push_back(walk(item.looks[look].hit, item.looks[look].root, item.looks[look].sublsp,
+                                   item.handle, map_value[map]));
+    item.candidate_map.push_back(map);
+    item.candidate_look.push_back(look);
+    item.candidate_new.push_back(node[node_change_pointer] == node_change_new);
+    node[node_change_pointer] = saved;
+  endfunction
+
+  // Start of a changed-node rewrite, before its request is sent. The packet
+  // on egress gets the walks with the new word that agree with its copies so
+  // far. The walks in flight must have left the node of the last rewrite.
+  function automatic void node_change_begin(bit [10:0] pointer, bit [63:0] new_word);
+    int count;
+    node_change_active  = 1'b1;
+    node_change_pointer = pointer;
+    node_change_new     = new_word;
+    node_change_other   = new_word;
+    node_new_seen       = 1'b0;
+    if (current == null)
+      return;
+
+    // Its walks so far were all made with the old word
+    count = current.candidates.size();
+    foreach (current.candidate_new[k])
+      current.candidate_new[k] = 1'b0;
+    for (int k = 0; k < count; k++) begin
+      bit agree;
+      add_candidate(current, current.candidate_look[k], current.candidate_map[k], 1'b1);
+      agree = current.candidates[$].copies.size() >= current.index;
+      for (int i = 0; i < current.index && agree; i++)
+        agree = current.candidates[$].copies[i].desc == current.candidates[k].copies[i].desc;
+      if (!agree) begin
+        void'(current.candidates.pop_back());
+        void'(current.candidate_map.pop_back());
+        void'(current.candidate_look.pop_back());
+        void'(current.candidate_new.pop_back());
+      end
+    end
+  endfunction
+
   // Packet start, with its candidate walks
   function automatic void start_packet(bit [79:0] desc, longint visible);
     int     slice;
     int     last_map;
+    int     first_map;
     packet  item;
     slice = desc[31:30];
     if (pending[slice].size() == 0) begin
@@ -195,19 +254,24 @@ package p2mp_tb_pkg;
     for (int t = 0; t < SLICES; t++)
       passed_over[slice][t] = 1'b0;
 
-    // Root read at most 2 cycles before the copy is visible, snapshot 2 before that
-    last_map = map_index_at(visible - 4);
-    if (snapshot_floor > last_map)
-      snapshot_floor = last_map;
+    // Root read at most 2 cycles before the copy is visible, snapshot 2 before
+    // that. The snapshot is never older than the map at the accepting edge, nor
+    // older than the one the packet before it used.
+    last_map  = map_index_at(visible - 4);
+    first_map = map_index_at(item.accept_edge);
+    if (first_map < snapshot_floor)
+      first_map = snapshot_floor;
+    if (first_map > last_map)
+      first_map = last_map;
     item.candidates.delete();
     item.candidate_map.delete();
     item.candidate_look.delete();
+    item.candidate_new.delete();
     foreach (item.looks[l]) begin
-      for (int m = snapshot_floor; m <= last_map; m++) begin
-        item.candidates.push_back(walk(item.looks[l].hit, item.looks[l].root, item.looks[l].sublsp,
-                                       item.handle, map_value[m]));
-        item.candidate_map.push_back(m);
-        item.candidate_look.push_back(l);
+      for (int m = first_map; m <= last_map; m++) begin
+        add_candidate(item, l, m, 1'b0);
+        if (node_change_active)
+          add_candidate(item, l, m, 1'b1);
       end
     end
     item.index         = 0;
@@ -220,6 +284,7 @@ package p2mp_tb_pkg;
     walk_result kept[$];
     int         kept_map[$];
     int         kept_look[$];
+    bit         kept_new[$];
     int         slots;
 
     copies_seen++;
@@ -235,6 +300,7 @@ package p2mp_tb_pkg;
         kept.push_back(current.candidates[k]);
         kept_map.push_back(current.candidate_map[k]);
         kept_look.push_back(current.candidate_look[k]);
+        kept_new.push_back(current.candidate_new[k]);
       end
     end
     if (kept.size() == 0) begin
@@ -252,6 +318,7 @@ package p2mp_tb_pkg;
     current.candidates    = kept;
     current.candidate_map  = kept_map;
     current.candidate_look = kept_look;
+    current.candidate_new  = kept_new;
     slots                  = kept[0].copies[current.index].slots;
 
     // First copy 8 cycles after the accepting edge, one more behind a bypassed root
@@ -282,6 +349,8 @@ package p2mp_tb_pkg;
       end
     end
     last_transfer = transfer;
+    if (current.index == 0)
+      current.first_transfer = transfer;
 
     current.index++;
     if (desc[FIELD_LAST]) begin
@@ -290,6 +359,30 @@ package p2mp_tb_pkg;
       last_done_handle  = current.handle;
       last_done_visible = current.first_visible;
       last_done_look    = current.looks[kept_look[0]];
+      last_done_span    = transfer - current.first_transfer + 1;
+      last_done_copies  = current.index;
+
+      // Order of a changed node against the walks
+      if (node_change_active && kept_new.size() > 0) begin
+        bit old_kept;
+        bit new_kept;
+        old_kept = 1'b0;
+        new_kept = 1'b0;
+        foreach (kept_new[k]) begin
+          old_kept |= !kept_new[k];
+          new_kept |= kept_new[k];
+        end
+        if (old_kept && !new_kept && node_new_seen)
+          fail($sformatf("handle %08h saw the old word of node %0d after an earlier walk saw the new one",
+                         current.handle, node_change_pointer));
+        if (new_kept && !old_kept)
+          node_new_seen = 1'b1;
+      end
+
+      // Later packets take this map or a newer one
+      foreach (kept_map[k])
+        if (k == 0 || kept_map[k] < snapshot_floor)
+          snapshot_floor = kept_map[k];
 
       // Once a lookup has seen the new word, no later one of the slice sees the old
       if (current.looks.size() > 1) begin
