@@ -23,6 +23,7 @@ module p2mp_tb;
   real   period_ns;
   real   ring_period_ns;
   string test_name;
+  bit    random_nodes;
 
   logic         clk;
   logic         rst_n;
@@ -369,7 +370,6 @@ module p2mp_tb;
   endfunction
 
   // Nodes at random over the table, or in order where a run needs neighbours
-  bit         random_nodes;
   bit         node_used [int];
   int         used_nodes[$];
 
