@@ -29,8 +29,8 @@ result, with the run (see `runs/runs.rst`) and the commit of its inputs.
 | Routed hold, FF | met | walker +3.0, slice +6.5, top +11.5 ps | runs 5, 6, 9 |
 | Partition utilization | 56% | walker 57.1%, slice 57.5% | runs 5, 6 |
 | IR drop | 1% a partition, 2% top | walker 0.36%, slice 0.16%, top open | runs 5, 6 |
-| First-copy latency | at most 11 cycles | 8 cycles | bench, 790105f |
-| Walk reads, slice lookups | 1 per cycle | 1.0 and 1.0 | bench, 790105f |
+| First-copy latency | at most 11 cycles | 8 cycles | bench run, build/signoff-tbq/top, 790105f |
+| Walk reads, slice lookups | 1 per cycle | 1.0 and 1.0 | bench run, build/signoff-tbq/top, 790105f |
 
 The cell count stays far below the estimate with every unit at full size;
 the cause is recorded in `runs/trial-synthesis.rst`, and no logic was added
