@@ -162,8 +162,11 @@ pictures: flow-final-pictures
 
 # One whole sign-off run at a time, the partitions first, since the top's
 # level check reads their runs.
+# RECORD=--record renews the level's figures in runs/signoff.csv.
+RECORD ?=
+
 $(addprefix signoff-,$(LEVELS)): signoff-%: %-gds
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*-full
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(RECORD) --out $(BUILD)/signoff/$*-full
 
 signoff:
 	$(MAKE) signoff-lsp_slice

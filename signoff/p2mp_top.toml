@@ -67,6 +67,9 @@ gds   = "build/p2mp_top/6_final.gds"
 # stand at 7.52 um (VDD) and 4.32 um (VSS) plus multiples of 21.6 um, as
 # flow/p2mp_top/pdn.tcl lays them.
 [power]
+# The workload run with its tables loaded at the signed-off ring period;
+# the bench's own workload run loads them at 2.9 ns to stay short.
+workload = "test=workload +ring_period_ns=10"
 sources.VDD = [
   ["M9", 7.52, 13.6], ["M9", 7.52, 17.6], ["M9", 7.52, 21.6], ["M9", 7.52, 25.6], ["M9", 7.52, 29.6],
   ["M9", 7.52, 56.8], ["M9", 7.52, 60.8], ["M9", 7.52, 64.8], ["M9", 7.52, 68.8], ["M9", 7.52, 72.8],

@@ -97,7 +97,11 @@ module p2mp_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "smoke";
-    ring_period_ns = test_name == "ring" || test_name == "ring_reset" ? 10.0 : 2.9;
+    // The ring runs at its own 10 ns where a run checks the ring, else at
+    // 2.9 ns to keep table loads short; +ring_period_ns sets it, as the
+    // power workload does to load its tables at the signed-off 10 ns.
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
+      ring_period_ns = test_name == "ring" || test_name == "ring_reset" ? 10.0 : 2.9;
     random_nodes   = test_name != "ring" && test_name != "limit";
   end
 
