@@ -101,6 +101,65 @@ foreach rect [obs_rects $cover_lines] {
                                  [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
 }
 
+# Pin access notches: on its own layer the cover stops at the layer's
+# minimum spacing beside each pin on the north and south edges, from the
+# pin's inner end to the edge, so that a wire from outside can land on the
+# pin without touching the cover. Inside the block no other net comes
+# nearer to a pin than that spacing, since the block's own route is free of
+# spacing faults. With the full cover the top's router marked a spacing
+# fault beside one such pin of each slice; notches beside the pins on the
+# east and west edges (M4) gave 314 markers of their own, since wires along
+# M4 run longer beside the notch walls, so those pins keep the full cover.
+proc cut_rect {box hole} {
+  lassign $box x1 y1 x2 y2
+  lassign $hole hx1 hy1 hx2 hy2
+  if {$hx1 >= $x2 || $hx2 <= $x1 || $hy1 >= $y2 || $hy2 <= $y1} {
+    return [list $box]
+  }
+  set pieces {}
+  if {$hy1 > $y1} { lappend pieces [list $x1 $y1 $x2 $hy1] }
+  if {$hy2 < $y2} { lappend pieces [list $x1 $hy2 $x2 $y2] }
+  set my1 [expr {max($y1, $hy1)}]
+  set my2 [expr {min($y2, $hy2)}]
+  if {$hx1 > $x1} { lappend pieces [list $x1 $my1 $hx1 $my2] }
+  if {$hx2 < $x2} { lappend pieces [list $hx2 $my1 $x2 $my2] }
+  return $pieces
+}
+
+set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
+set notches 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      set layer [[$pin_box getTechLayer] getName]
+      if {![dict exists $kept $layer]} {
+        continue
+      }
+      set space [expr {[[$pin_box getTechLayer] getSpacing] / double($dbu)}]
+      set px1 [expr {[$pin_box xMin] / double($dbu)}]
+      set py1 [expr {[$pin_box yMin] / double($dbu)}]
+      set px2 [expr {[$pin_box xMax] / double($dbu)}]
+      set py2 [expr {[$pin_box yMax] / double($dbu)}]
+      set touch 0.0005
+      if {$py2 >= $height - $touch} {
+        set hole [list [expr {$px1 - $space}] $py1 [expr {$px2 + $space}] $height]
+      } elseif {$py1 <= $touch} {
+        set hole [list [expr {$px1 - $space}] 0.0 [expr {$px2 + $space}] $py2]
+      } elseif {$px1 <= $touch || $px2 >= $width - $touch} {
+        continue
+      } else {
+        error "pin [$bterm getName] does not touch the outline"
+      }
+      set boxes {}
+      foreach box [dict get $kept $layer] {
+        lappend boxes {*}[cut_rect $box $hole]
+      }
+      dict set kept $layer $boxes
+      incr notches
+    }
+  }
+}
+
 # Shapes beyond the outline
 set outside 0
 foreach rect [obs_rects [lef_lines $shapes_lef]] {
@@ -145,4 +204,4 @@ foreach line $cover_lines {
   puts $target $line
 }
 close $target
-puts "abstract: cover clipped to $width x $height, $outside shapes beyond the outline kept"
+puts "abstract: cover clipped to $width x $height, $notches pin notches, $outside shapes beyond the outline kept"
