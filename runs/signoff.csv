@@ -1,5 +1,5 @@
 name,figure,value
-lsp_slice,bench_cycles,21543
+lsp_slice,bench_cycles,24866
 lsp_slice,bench_first_copy_latency_cycles,8
 lsp_slice,bench_slice_lookups_per_cycle,1
 lsp_slice,bench_walk_reads_per_cycle,1
@@ -10,7 +10,7 @@ lsp_slice,excepted_endpoints,0
 lsp_slice,exceptions,4
 lsp_slice,hold_slack_ns,0.006482
 lsp_slice,period_ns,1.176
-lsp_slice,power_mw,22.2629
+lsp_slice,power_mw,22.247
 lsp_slice,setup_slack_ns,0.213392
 lsp_slice,synth_cells,4861
 lsp_slice,timed_endpoints,9640
