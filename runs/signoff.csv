@@ -3,31 +3,48 @@ lsp_slice,bench_cycles,24866
 lsp_slice,bench_first_copy_latency_cycles,8
 lsp_slice,bench_slice_lookups_per_cycle,1
 lsp_slice,bench_walk_reads_per_cycle,1
-lsp_slice,cell_area_um2,1413.56
-lsp_slice,core_area_um2,12324.1
-lsp_slice,die_area_um2,12324.1
+lsp_slice,cell_area_um2,1380.93
+lsp_slice,core_area_um2,12643.5
+lsp_slice,die_area_um2,12643.5
 lsp_slice,excepted_endpoints,0
 lsp_slice,exceptions,4
-lsp_slice,hold_slack_ns,0.006482
+lsp_slice,hold_slack_ns,0.002882
 lsp_slice,period_ns,1.176
-lsp_slice,power_mw,22.247
-lsp_slice,setup_slack_ns,0.213392
+lsp_slice,power_mw,22.1922
+lsp_slice,setup_slack_ns,0.216736
 lsp_slice,synth_cells,4861
 lsp_slice,timed_endpoints,9640
-lsp_slice,wire_length_um,108987
-repl_walker,bench_cycles,20956
+lsp_slice,wire_length_um,107209
+p2mp_top,bench_cycles,24866
+p2mp_top,bench_first_copy_latency_cycles,8
+p2mp_top,bench_slice_lookups_per_cycle,1
+p2mp_top,bench_walk_reads_per_cycle,1
+p2mp_top,cell_area_um2,2053.62
+p2mp_top,core_area_um2,80728.9
+p2mp_top,die_area_um2,80728.9
+p2mp_top,excepted_endpoints,1160
+p2mp_top,exceptions,24
+p2mp_top,hold_slack_ns,0.009938
+p2mp_top,max_delays_ns,11.176
+p2mp_top,period_ns,1.176
+p2mp_top,power_mw,126.688
+p2mp_top,setup_slack_ns,0.163413
+p2mp_top,synth_cells,6057
+p2mp_top,timed_endpoints,13012
+p2mp_top,wire_length_um,167948
+repl_walker,bench_cycles,24866
 repl_walker,bench_first_copy_latency_cycles,8
 repl_walker,bench_slice_lookups_per_cycle,1
 repl_walker,bench_walk_reads_per_cycle,1
-repl_walker,cell_area_um2,926.472
-repl_walker,core_area_um2,11566.5
-repl_walker,die_area_um2,11566.5
+repl_walker,cell_area_um2,917.796
+repl_walker,core_area_um2,11803.5
+repl_walker,die_area_um2,11803.5
 repl_walker,excepted_endpoints,0
 repl_walker,exceptions,4
-repl_walker,hold_slack_ns,0.002956
+repl_walker,hold_slack_ns,0.00704
 repl_walker,period_ns,1.176
-repl_walker,power_mw,36.7196
-repl_walker,setup_slack_ns,0.170197
+repl_walker,power_mw,36.6928
+repl_walker,setup_slack_ns,0.148167
 repl_walker,synth_cells,4179
 repl_walker,timed_endpoints,5917
-repl_walker,wire_length_um,96325.1
+repl_walker,wire_length_um,96616.7
