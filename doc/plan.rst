@@ -687,20 +687,70 @@ macros of 16.72 um with four pin channels of 12 um and the gaps between the
 pairs, and 67.5 um high (250 rows). The top is set by the partitions it holds
 (section 10.3).
 
-The figures from the trial netlist go in the table below. They are pending
-the trial synthesis, and until then the estimates above stand.
+The synthesized netlist (commit d86ca44, with ``INGRESS_DEPTH`` = 24) gave
+the first outlines below, with the 20% allowance and estimated taps. Routing
+then grew the cell area by more than the allowance, chiefly by hold buffers
+at the SRAM pins (about 1,000 in each partition), and both partitions ended
+above 56% (runs 5 and 6 in ``runs/runs.rst``; 57.1% and 57.5% counted over
+the routed cells, taps and macros of commit d86ca44).
 
-.. table:: Trial figures, pending the trial synthesis
+.. table:: Outlines from the synthesized netlist
 
    ============================= =============== =============== ===============
    Figure                        ``lsp_slice``   ``repl_walker`` ``p2mp_top``
    ============================= =============== =============== ===============
-   Cells                         pending         pending         pending
-   Cell area (um2)               pending         pending         pending
-   Cell area + 20% (um2)         pending         pending         pending
-   Area / 0.56 (um2)             pending         pending         n/a
-   Outline (um)                  pending         pending         pending
+   Cells                         4,861           4,179           6,057
+   Cell area (um2)               952.9           659.6           1,152.2
+   Cell area + 20% (um2)         1,143.4         791.5           1,382.6
+   Routed cells and taps (um2)   1,462.4         991.6           n/a
+   First outline (um)            68.742 x 179.28 205.956 x 56.16 291.6 x 259.2
    ============================= =============== =============== ===============
+
+10.1.1 RTL freeze and frozen outlines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 740a135, its last change, and the outlines below
+are fixed with it. The first full pass (runs 5 to 15) called for no
+RTL change: every level met setup and hold after routing, and the bench
+passes at every level. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
+Each partition outline is sized for 56% utilization from the routed areas of
+commit d86ca44: the standard cells and taps as routed, plus the macros, over
+0.56. The floorplan reads the routed area from ``frozen_cell_area`` in the
+partition's ``flow/LEVEL/settings.tcl`` in place of the netlist's area with
+its allowance, and prints the derivation in its log.
+
+.. table:: Frozen outlines
+
+   ============================= ======================= =======================
+   Step                          ``lsp_slice``           ``repl_walker``
+   ============================= ======================= =======================
+   Routed cells (um2)            1,413.56                926.47
+   Routed taps (um2)             48.87                   65.14
+   Macros (um2)                  4 x 16.72 x 84 =        8 x 16.72 x 42 =
+                                 5,617.92                5,617.92
+   Sum (um2)                     7,080.35                6,609.53
+   Core at 56% (um2)             12,643.5                11,802.7
+   Fixed side                    height 2 x 84 + 10.8 =  width 4 x (2 x 16.72 +
+                                 178.80, 179.28 on the   12) + 2 x 10.8 = 203.36
+                                 2.16 um macro grid      for the macro row
+   Other side                    12,643.5 / 179.28 =     height 11,802.7 /
+                                 70.52, 70.524 on the    203.36 = 58.04, 58.32
+                                 0.054 um site           on the macro grid; width
+                                                         11,802.7 / 58.32 =
+                                                         202.38, 202.392 on the
+                                                         site
+   Outline (um)                  70.524 x 179.28         202.392 x 58.32
+   Utilization at the sum        56.0%                   56.0%
+   ============================= ======================= =======================
+
+The top is set by the frozen partitions (section 10.3): 4 x 70.524 + 3 x 5 +
+2 x 5 = 307.10 um, 308.88 um on the macro grid, by 5 + 179.28 + 10 + 58.32 +
+8 = 260.60 um, 261.36 um on the grid, so the die is 308.88 x 261.36 um. The
+match channel of the slice is 37.08 um wide, and the walker keeps 10.32 um
+at each end of its macro row. The utilization of the routed partitions
+within these outlines is given in ``runs/runs.rst``.
 
 10.2 Partitions
 ---------------
@@ -748,8 +798,9 @@ the failure-map register takes the strip east of it, next to the
 ``fail_map`` pins on the east edge. No channel between partitions is wider
 than 10 um.
 
-The height is 5 + 209.52 + 10 + 67.5 + 8 = 300 um, and the slice row is
-4 x 71.28 + 3 x 5 = 300.1 um wide.
+With the estimated outlines the height is 5 + 209.52 + 10 + 67.5 + 8 =
+300 um, and the slice row is 4 x 71.28 + 3 x 5 = 300.1 um wide. With the
+frozen outlines (section 10.1.1) the die is 308.88 x 261.36 um.
 
 11 Constraints and budgets
 ==========================

@@ -52,4 +52,5 @@ Both partitions end above the 56% utilization of the specification, the
 walker by 1.1 and the slice by 1.5 points, because hold buffers and repair
 grew the cell area by more than the 20% allowance of the outline (the
 walker's from 660 um2 after synthesis to 926 um2). The outline is re-derived
-from the routed cell areas at RTL freeze.
+from the routed cell areas at RTL freeze (done at commit ea1ca8d, see
+``outline-freeze.rst``).

@@ -31,10 +31,27 @@ stage does not give.
    7    p2mp_top     71c130a   global route  +62        --    -19.5  0 (1)    --     --      top-route.rst
    8    p2mp_top     50f6b2b   sign-off      +81.3      0     -2.5   0        1      1,971   top-route.rst
    9    p2mp_top     835affc   sign-off      +80.1      0     +11.5  0        1      2,035   top-route.rst
+   10   lsp_slice    d86ca44   sign-off      +213       0     +6.5   0        0      1,414   outline-freeze.rst
+   11   p2mp_top     (2)       route         +130.0 (3) --    +9.8   0        4      --      outline-freeze.rst
+   12   p2mp_top     (2)       route         +109.8 (3) --    +8.4   0        314    --      outline-freeze.rst
+   13   lsp_slice    ea1ca8d   sign-off      +216.7     0     +2.9   0        0      1,381   outline-freeze.rst
+   14   repl_walker  ea1ca8d   sign-off      +148.2     0     +7.0   0 (4)    0      918     outline-freeze.rst
+   15   p2mp_top     ea1ca8d   sign-off      +163.4     0     +9.9   0 (4)    0      2,054   outline-freeze.rst
    ==== ============ ========= ============= ========== ===== ====== ======== ====== ======= ==========================
 
 (1) No real overflow, but 15,948 tracks over the adjusted capacity on 10,285
 gcell edges of the channel between slices and walker, and the detailed route
 stopped (run 7).
+
+(2) The frozen partitions of ea1ca8d with the abstracts of 50f6b2b (run 11)
+and with notches beside every edge pin (run 12).
+
+(3) Setup and hold from the router's own timing after the route stage, not
+from a sign-off run.
+
+(4) No gcell edge without free tracks; 12 tracks (walker) and 20,344 tracks
+(top) over the adjusted capacity.
+
+Flat timing across the hierarchy at ea1ca8d is in ``flat-timing.rst``.
 
 The figures that ``signoff run --record`` keeps are in ``signoff.csv``.

@@ -60,11 +60,12 @@ any net with a marker (1,637 nets). Hold rose to +11.5 ps (run 9).
 3 Open points
 =============
 
-One M3 spacing marker stays between the walker pin ``copy_desc[75]`` and
-the walker's obstruction. The walker's own layout holds no M3 shape within
-0.2 um of that pin apart from the pin's wire, and the sign-off DRC on run
-8's GDS passed, but that deck ran on 162 of the die's 806 windows. DRC was
-not rerun after the ECO. Power and drop are open because the workload run
-loads its tables with ``ring_clk`` at 2.9 ns, faster than the signed-off
-10 ns (``signoff/pending``). Flat timing across the hierarchy was not rerun
-on this layout.
+At run 9 one M3 spacing marker stayed between the walker pin
+``copy_desc[75]`` and the walker's obstruction, DRC was not rerun after the
+ECO, the workload loaded its tables with ``ring_clk`` at 2.9 ns, faster than
+the signed-off 10 ns, so power and drop stood open, and flat timing was not
+rerun. All four were taken up on the frozen outlines: the abstract's cover
+is notched beside the north and south edge pins, the top routes with no
+marker, the power workload loads at 10 ns (``+ring_period_ns=10``), and the
+whole top run and flat timing were made at commit ea1ca8d
+(``outline-freeze.rst``, ``flat-timing.rst``).

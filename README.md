@@ -21,35 +21,50 @@ result, with the run (see `runs/runs.rst`) and the commit of its inputs.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) | met at every routed level | runs 5, 6, 9 |
-| Cells, whole engine | about 107,000 | 4,188 slice, 4,179 walker, 6,042 top at the first synthesis (depth 16) | run 1, 922ff2f |
-| `INGRESS_DEPTH` | 8 to 24, nearest 107,000 cells | 24 (slice 4,861 cells) | run 6, 37ef61a |
+| Clock | 850 MHz (1.176 ns) | met at every level, routed and flat | runs 13 to 15, ea1ca8d |
+| Cells, whole engine | about 107,000 | 4,861 slice, 4,179 walker, 6,057 top after synthesis | runs 13 to 15, ea1ca8d |
+| `INGRESS_DEPTH` | 8 to 24, nearest 107,000 cells | 24 | run 6, 37ef61a |
 | Placed setup, SS | -59 ps or better | walker +124, slice +219, top +122 ps | runs 2 to 4, 98fd20c |
-| Routed setup, SS | met | walker +170, slice +213, top +80.1 ps | runs 5, 6, 9 |
-| Routed hold, FF | met | walker +3.0, slice +6.5, top +11.5 ps | runs 5, 6, 9 |
-| Partition utilization | 56% | walker 57.1%, slice 57.5% | runs 5, 6 |
-| IR drop | 1% a partition, 2% top | walker 0.36%, slice 0.16%, top open | runs 5, 6 |
-| First-copy latency | at most 11 cycles | 8 cycles | bench run, build/signoff-tbq/top, 790105f |
-| Walk reads, slice lookups | 1 per cycle | 1.0 and 1.0 | bench run, build/signoff-tbq/top, 790105f |
+| Routed setup, SS | met | slice +216.7, walker +148.2, top +163.4 ps | runs 13 to 15, ea1ca8d |
+| Routed hold, FF | met | slice +2.9, walker +7.0, top +9.9 ps | runs 13 to 15, ea1ca8d |
+| Flat timing, both modes | met | setup +148.2 ps (SS), hold +2.9 ps (FF) | `runs/flat-timing.rst`, ea1ca8d |
+| Partition utilization | 56% | slice 55.7%, walker 55.9% | runs 13, 14, ea1ca8d |
+| IR drop | 1% a partition, 2% top | slice 0.12%, walker 0.31%, top 1.86% (estimates: typical SRAM views) | runs 13 to 15, ea1ca8d |
+| First-copy latency | at most 11 cycles | 8 cycles | runs 13 to 15, ea1ca8d |
+| Walk reads, slice lookups | 1 per cycle | 1.0 and 1.0 | runs 13 to 15, ea1ca8d |
 
 The cell count stays far below the estimate with every unit at full size;
 the cause is recorded in `runs/trial-synthesis.rst`, and no logic was added
 to reach a size.
 
+## RTL freeze
+
+The RTL is frozen at commit 740a135, its last change; the first full pass
+called for no further RTL change. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+outlines are fixed with the freeze, each partition sized for 56%
+utilization from its routed cell and tap areas (derivation in
+`doc/plan.rst`, section 10.1.1):
+
+| Level | Outline (um) |
+|---|---|
+| `lsp_slice` | 70.524 x 179.28 |
+| `repl_walker` | 202.392 x 58.32 |
+| `p2mp_top` (die) | 308.88 x 261.36 |
+
 ## Status
 
-Closed: the specification, reference model, full RTL, self-checking bench
-(passing at every level, with mutants and coverage in CI), constraints, the
-flow of every level to GDS, and the whole sign-off of the walker (SIGNOFF
-PASS, run 5). The slice passed every whole-run check but `record` (run 6),
-whose figure is to be renewed. The top routes with one router marker, and
-its layout passes every sign-off check that was run on it except workload
-power and static drop (run 9, commit 835affc). Open items, each with its
-figure, are in `signoff/pending`: the top's power and drop (the workload
-loads its tables at a ring clock faster than the signed-off one) and the
-slice's whole run. No level but the walker is signed off yet. Flat timing
-across the hierarchy was not rerun on the final top, and the RTL freeze is
-not yet declared.
+Every level is signed off: the whole `signoff run` of `lsp_slice`,
+`repl_walker` and `p2mp_top` ends in SIGNOFF PASS (runs 13 to 15, commit
+ea1ca8d; excerpts in `runs/outline-freeze.rst`). The
+layouts were built by `make` from an empty `build/`. Flat timing and clock
+arrival across the hierarchy, the scan shift simulation on the final
+netlists, the four-state reset check and the layout-target check ran at
+ea1ca8d and pass. `signoff/pending` is empty. Known weak points: hold at FF
+is thin in the slice (+2.9 ps), two walker mutants survive that cannot be
+seen at the top's ports (`tb/README.rst`), and power and drop rest on
+typical-only SRAM views. The functional ECO (`doc/plan.rst`, section 12)
+is not made yet.
 
 ## Repository
 
