@@ -97,7 +97,10 @@ All at commit ea1ca8d, on the databases that the sign-off runs read.
 - Layout targets (``make check-layout check-layout-bad``, on the placed
   DEF): every target passes at every level; placed utilization 54.0% (slice)
   and 55.0% (walker), widest channel at the top 9.84 um; the bad input
-  fails.
+  fails. The same script on the final DEFs (``flow/check_layout_targets.py
+  LEVEL --def build/LEVEL/6_final.def``) passes every target: utilization
+  55.7% (slice) and 55.9% (walker), SLVT share 1.5%, 2.8% and 2.8% (slice,
+  walker, top cells), widest channel 9.84 um.
 - Flat timing across the hierarchy (``make flat-timing clock-skew``, on the
   final netlists and the sign-off parasitics of runs 13 to 15): see
   ``flat-timing.rst``.
