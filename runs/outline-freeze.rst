@@ -152,3 +152,16 @@ with ``--record``, so their ``record`` check wrote and did not compare):
 
 The LVS of this kit traces metal and vias to the cells' pins and extracts
 no device; the top's LVS traces the partitions to their pins only.
+
+5 Rebuild from a clean checkout
+===============================
+
+``make signoff`` was run on a fresh clone of commit b96b15b with an empty
+``build/`` and an empty home folder. It rebuilt every level to GDS in 81
+minutes at 8 threads, with final DEFs identical byte for byte to those of
+runs 13 to 15, and ended with SIGNOFF PASS at every level (lsp_slice and
+repl_walker 28 checks passed, their ``record`` check now comparing with
+``signoff.csv``; p2mp_top 30), the scan shift simulation of all 32 chains,
+the four-state reset check, flat timing and clock arrival with the figures
+of ``flat-timing.rst``, the layout-target check, and every bad-input run
+failing as it must.

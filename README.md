@@ -56,8 +56,10 @@ utilization from its routed cell and tap areas (derivation in
 
 Every level is signed off: the whole `signoff run` of `lsp_slice`,
 `repl_walker` and `p2mp_top` ends in SIGNOFF PASS (runs 13 to 15, commit
-ea1ca8d; excerpts in `runs/outline-freeze.rst`). The
-layouts were built by `make` from an empty `build/`. Flat timing and clock
+ea1ca8d; excerpts in `runs/outline-freeze.rst`). `make
+signoff` on a fresh clone of commit b96b15b rebuilt every level to GDS
+with identical layouts and repeated every verdict (81 minutes at 8 threads,
+`runs/outline-freeze.rst`, section 5). Flat timing and clock
 arrival across the hierarchy, the scan shift simulation on the final
 netlists, the four-state reset check and the layout-target check ran at
 ea1ca8d and pass. `signoff/pending` is empty. Known weak points: hold at FF
