@@ -54,6 +54,33 @@ proc netlist_areas {} {
   return [list $cell_area $cell_count $macro_area]
 }
 
+# Standard-cell budget of a partition outline as {cells taps core}. At RTL
+# freeze it is the routed cell area with taps, frozen_cell_area of the
+# level's settings (doc/plan.rst section 10.1.1); before it, the netlist's
+# cell area with the repair allowance, and the taps that the level's
+# tap_estimate, a lambda of that budget, gives.
+proc outline_budget {cell_area macro_area tap_estimate} {
+  if {[info exists ::frozen_cell_area]} {
+    set cells $::frozen_cell_area
+    set taps  0.0
+  } else {
+    set cells [expr {$cell_area * (1.0 + $::repair_allowance)}]
+    set taps  [apply $tap_estimate $cells]
+  }
+  return [list $cells $taps [expr {($cells + $taps + $macro_area) / $::utilization}]]
+}
+
+# The budget lines of an outline derivation
+proc puts_outline_budget {cell_count cell_area cell_budget tap_budget} {
+  puts [format "  standard cells        %6d cells %10.1f um2" $cell_count $cell_area]
+  if {[info exists ::frozen_cell_area]} {
+    puts [format "  routed cells and taps, frozen    %10.1f um2" $cell_budget]
+  } else {
+    puts [format "  with %2.0f%% allowance              %10.1f um2" [expr {100 * $::repair_allowance}] $cell_budget]
+    puts [format "  taps, estimated                  %10.1f um2" $tap_budget]
+  }
+}
+
 # Pins of each die side, buses in bit order; ingress groups are placed
 # by the top's own floorplan
 proc constrain_pins {} {

@@ -39,31 +39,18 @@ set macro_height 84.0
 set column_height [expr {2 * $macro_height}]
 set die_height    [snap_up [expr {$column_height + $south_band}] $macro_grid]
 
-# At RTL freeze the outline follows the routed standard-cell area, taps
-# included (frozen_cell_area, doc/plan.rst section 10.1); before it, the
-# netlist's cell area with the repair allowance and estimated taps.
-if {[info exists frozen_cell_area]} {
-  set cell_budget $frozen_cell_area
-  set tap_budget  0.0
-  set core_area   [expr {($cell_budget + $macro_area) / $utilization}]
-} else {
-  set cell_budget [expr {$cell_area * (1.0 + $repair_allowance)}]
-  set tap_unit    [expr {0.108 * $row_height}]
-  set width_try   [expr {($cell_budget + $macro_area) / $utilization / $die_height}]
-  set tap_budget  [expr {$die_height / $row_height * (4 + ceil($width_try / $tap_distance)) * $tap_unit}]
-  set core_area   [expr {($cell_budget + $tap_budget + $macro_area) / $utilization}]
-}
+# Cell budget (flow/procs.tcl); before the freeze, the taps of every row:
+# four at the row ends and macro edges and one each tap distance.
+lassign [outline_budget $cell_area $macro_area {{budget} {
+  set tap_unit  [expr {0.108 * $::row_height}]
+  set width_try [expr {($budget + $::macro_area) / $::utilization / $::die_height}]
+  expr {$::die_height / $::row_height * (4 + ceil($width_try / $::tap_distance)) * $tap_unit}
+}}] cell_budget tap_budget core_area
 set die_width   [snap_up [expr {$core_area / $die_height}] $site_width]
 set channel     [expr {$die_width - 2 * $macro_width}]
 
 puts "Outline derivation of $level"
-puts [format "  standard cells        %6d cells %10.1f um2" $cell_count $cell_area]
-if {[info exists frozen_cell_area]} {
-  puts [format "  routed cells and taps, frozen    %10.1f um2" $cell_budget]
-} else {
-  puts [format "  with %2.0f%% allowance              %10.1f um2" [expr {100 * $repair_allowance}] $cell_budget]
-  puts [format "  taps, estimated                  %10.1f um2" $tap_budget]
-}
+puts_outline_budget $cell_count $cell_area $cell_budget $tap_budget
 puts [format "  macros                %6d       %10.1f um2" [llength $macros] $macro_area]
 puts [format "  core at %2.0f%%                     %10.1f um2" [expr {100 * $utilization}] $core_area]
 puts [format "  height: 2 x %.1f + %.1f = %.2f, snapped %.2f um" \

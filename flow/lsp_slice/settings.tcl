@@ -17,7 +17,7 @@ set macro_flush      {north west east}
 
 # Outline frozen at RTL freeze: the routed standard-cell area of the level
 # at commit d86ca44 (1,413.56 um2 of cells and 48.87 um2 of taps), which the
-# floorplan sizes for the 56% utilization (doc/plan.rst section 10.1).
+# floorplan sizes for the 56% utilization (doc/plan.rst section 10.1.1).
 set frozen_cell_area 1462.43
 
 # ----------------------------------------------------------------------------

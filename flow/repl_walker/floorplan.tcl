@@ -41,20 +41,13 @@ set pair_width  [expr {2 * $macro_width + $pin_channel}]
 set row_width   [expr {4 * $pair_width}]
 set width_try   [expr {$row_width + 2 * $edge_margin}]
 
-# At RTL freeze the outline follows the routed standard-cell area, taps
-# included (frozen_cell_area, doc/plan.rst section 10.1); before it, the
-# netlist's cell area with the repair allowance and estimated taps.
-if {[info exists frozen_cell_area]} {
-  set cell_budget $frozen_cell_area
-  set tap_budget  0.0
-  set core_area   [expr {($cell_budget + $macro_area) / $utilization}]
-} else {
-  set cell_budget [expr {$cell_area * (1.0 + $repair_allowance)}]
-  set tap_unit    [expr {0.108 * $row_height}]
-  set height_try  [expr {($cell_budget + $macro_area) / $utilization / $width_try}]
-  set tap_budget  [expr {$height_try / $row_height * (2 + ceil($width_try / $tap_distance)) * $tap_unit}]
-  set core_area   [expr {($cell_budget + $tap_budget + $macro_area) / $utilization}]
-}
+# Cell budget (flow/procs.tcl); before the freeze, the taps of every row:
+# two at the row ends and one each tap distance.
+lassign [outline_budget $cell_area $macro_area {{budget} {
+  set tap_unit   [expr {0.108 * $::row_height}]
+  set height_try [expr {($budget + $::macro_area) / $::utilization / $::width_try}]
+  expr {$height_try / $::row_height * (2 + ceil($::width_try / $::tap_distance)) * $tap_unit}
+}}] cell_budget tap_budget core_area
 set die_height  [expr {round($core_area / $width_try / $macro_grid) * $macro_grid}]
 set die_width   [snap_up [expr {$core_area / $die_height}] $site_width]
 set margin      [expr {($die_width - $row_width) / 2.0}]
@@ -63,13 +56,7 @@ if {$margin < $edge_margin / 2.0} {
 }
 
 puts "Outline derivation of $level"
-puts [format "  standard cells        %6d cells %10.1f um2" $cell_count $cell_area]
-if {[info exists frozen_cell_area]} {
-  puts [format "  routed cells and taps, frozen    %10.1f um2" $cell_budget]
-} else {
-  puts [format "  with %2.0f%% allowance              %10.1f um2" [expr {100 * $repair_allowance}] $cell_budget]
-  puts [format "  taps, estimated                  %10.1f um2" $tap_budget]
-}
+puts_outline_budget $cell_count $cell_area $cell_budget $tap_budget
 puts [format "  macros                %6d       %10.1f um2" [llength $macros] $macro_area]
 puts [format "  core at %2.0f%%                     %10.1f um2" [expr {100 * $utilization}] $core_area]
 puts [format "  width for the row: 4 x (2 x %.2f + %.1f) + 2 x %.1f = %.2f um" \

@@ -16,7 +16,7 @@ set edge_margin      10.8
 
 # Outline frozen at RTL freeze: the routed standard-cell area of the level
 # at commit d86ca44 (926.47 um2 of cells and 65.14 um2 of taps), which the
-# floorplan sizes for the 56% utilization (doc/plan.rst section 10.1).
+# floorplan sizes for the 56% utilization (doc/plan.rst section 10.1.1).
 set frozen_cell_area 991.61
 
 # ----------------------------------------------------------------------------
