@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 38000
+cells = 10000   # twice the synthesized count at RTL freeze
 
 [limits]
 ir_drop_pct = 1.0
@@ -28,3 +28,10 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline fixed at RTL freeze: 70.524 x 179.28 um (12,643.5 um2), from
+# each partition at 56% utilization; bounds 0.1% either side.
+[[goal]]
+figure = "die_area_um2"
+min    = 12630.9
+max    = 12656.2

@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 20000
+cells = 12500   # twice the synthesized count at RTL freeze
 
 [limits]
 ir_drop_pct = 2.0
@@ -78,3 +78,10 @@ min    = 0.995
 [[goal]]
 figure = "bench_first_copy_latency_cycles"
 max    = 11
+
+# Outline fixed at RTL freeze: 308.88 x 261.36 um (80,728.9 um2), from
+# the partitions at 56% utilization; bounds 0.1% either side.
+[[goal]]
+figure = "die_area_um2"
+min    = 80648.1
+max    = 80809.6

@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 42000
+cells = 8500    # twice the synthesized count at RTL freeze
 
 [limits]
 ir_drop_pct = 1.0
@@ -28,3 +28,10 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline fixed at RTL freeze: 202.392 x 58.32 um (11,803.5 um2), from
+# each partition at 56% utilization; bounds 0.1% either side.
+[[goal]]
+figure = "die_area_um2"
+min    = 11791.7
+max    = 11815.3
