@@ -77,4 +77,21 @@ FF from ``u_walker/u_copy_build.copy_desc[44]`` to ``u_egress.egr_desc[44]``.
 
 Across the hierarchy the arrivals of ``clk`` spread over 59.8 ps at SS
 (323.6 to 383.4 ps) and 39.4 ps at FF; the top's own registers arrive latest.
-The ring clock was not measured by this script.
+
+``ring_clk`` clocks only the top's ring registers (the ring port and the
+ring side of the crossing), so it has no partition rows. Its arrival below
+was measured by the same script, extended to every clock, on the layouts
+and parasitics of ea1ca8d (runs 13 to 15).
+
+.. table:: Arrival of ring_clk at the top's registers (ps), mode func
+
+   ======= ====== ======= ======= ======= =======
+   Corner  Pins   Min     Max     Mean    Spread
+   ======= ====== ======= ======= ======= =======
+   SS      378    113.9   118.1   116.2   4.2
+   FF      378    64.5    70.2    68.6    5.6
+   ======= ====== ======= ======= ======= =======
+
+Its tree is short (about 116 ps at SS against 363 ps for ``clk`` at the
+top), and the two clocks are asynchronous, so their arrivals are not
+compared.

@@ -108,19 +108,29 @@ foreach owner $owners {
 
 puts $report ""
 puts $report $rule
-puts $report "Arrival per level, clk"
+puts $report "Arrival per level"
 puts $report $rule
-puts $report [format "%-12s %-9s %6s %8s %8s %8s %8s" level kind pins min max mean spread]
+puts $report [format "%-12s %-9s %-9s %6s %8s %8s %8s %8s" level clock kind pins min max mean spread]
 set level_owners {p2mp_top top lsp_slice u_slice* repl_walker u_walker}
-foreach {level owner} $level_owners {
-  foreach kind {register sram} {
-    set entries [matching $owner * $kind]
-    if {[llength $entries] == 0} {
-      continue
+foreach clock {clk ring_clk} {
+  set clock_pins 0
+  foreach {level owner} $level_owners {
+    foreach kind {register sram} {
+      set entries [matching $owner * $kind $clock]
+      if {[llength $entries] == 0} {
+        continue
+      }
+      lassign [statistics $entries] count minimum maximum mean
+      incr clock_pins $count
+      puts $report [format "%-12s %-9s %-9s %6d %8.1f %8.1f %8.1f %8.1f" \
+        $level $clock $kind $count $minimum $maximum $mean [expr {$maximum - $minimum}]]
+      if {$clock eq "ring_clk" && $kind eq "register"} {
+        lappend summary_parts [format "%s ring_clk %.1f/%.1f/%.1f" $owner $minimum $maximum $mean]
+      }
     }
-    lassign [statistics $entries] count minimum maximum mean
-    puts $report [format "%-12s %-9s %6d %8.1f %8.1f %8.1f %8.1f" \
-      $level $kind $count $minimum $maximum $mean [expr {$maximum - $minimum}]]
+  }
+  if {$clock_pins == 0} {
+    fail "no register of $clock has a clock arrival"
   }
 }
 
@@ -163,7 +173,7 @@ foreach {name launch_owner launch capture_owner capture} $pairs {
 }
 close $report
 
-set line [format "skew %-5s %s  clk registers min/max/mean ps: %s" $mode $corner [join $summary_parts ", "]]
+set line [format "skew %-5s %s  registers min/max/mean ps: %s" $mode $corner [join $summary_parts ", "]]
 set summary [open $summary_file w]
 puts $summary $line
 close $summary
