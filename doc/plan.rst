@@ -24,20 +24,32 @@ Eukelade-P2MP replication engine ports, and this document does not repeat it.
 
 The engine is built on ASAP7 for 850 MHz (1.176 ns) at the slow corner as a
 top level with logic of its own and two hardened partitions. The levels are
-listed below with the cell estimates that stand until the trial synthesis.
+listed below with the cell estimate of the plan, the synthesized count at the
+RTL freeze and the count as placed in the final layout (buffers, hold and
+clock-tree cells included, taps and fill left out, taps given beside). The
+counts come from the whole sign-off runs 13 to 15 (commit ea1ca8d).
 
 .. table:: Levels
 
-   =============== ================================ ============ ========================
-   Level           Instances                        Cells        Macros
-   =============== ================================ ============ ========================
-   ``p2mp_top``    top                              10,000       none
-   ``lsp_slice``   ``u_slice0`` to ``u_slice3``     19,000 each  4 ``sram_256x128`` each
-   ``repl_walker`` ``u_walker``                     21,000       8 ``sram_256x64``
-   =============== ================================ ============ ========================
+   =============== ============================ ============ =========== ============== ======= ========================
+   Level           Instances                    Estimate     Synthesized Placed         Taps    Macros
+   =============== ============================ ============ =========== ============== ======= ========================
+   ``p2mp_top``    top                          10,000       6,057       13,631         1,876   none
+   ``lsp_slice``   ``u_slice0`` to ``u_slice3`` 19,000 each  4,861 each  7,806 each     1,676   4 ``sram_256x128`` each
+   ``repl_walker`` ``u_walker``                 21,000       4,179       6,023          2,282   8 ``sram_256x64``
+   Whole engine                                 107,000      29,680      50,878         10,862  24
+   =============== ============================ ============ =========== ============== ======= ========================
 
-The figure of the top counts its own logic only. The whole engine is about
-107,000 cells and 24 macros as placed. The top
+The figure of the top counts its own logic only. The planned size of the
+engine is therefore about 30,000 synthesized cells and 51,000 cells as
+placed (62,000 with taps), not the 107,000 of the estimate. The estimate took
+0.12 um2 a cell, where the netlists average 0.16 to 0.19 um2, and it counted
+about four times the logic that the function needs, because the queues,
+buffers and tables are flip-flop arrays of the specified depths and the
+match, walk and ring logic are narrow (Eukelade-P2MP trial synthesis record,
+section 1). No logic was added to reach the estimate. From synthesis to
+placement the top grows most (6,057 to 13,631), by hold buffers on the
+partition and port paths and its clock tree. The top
 instantiates the partitions with no parameter override. Every output of a
 partition comes straight from a flip-flop, and each input goes into a
 flip-flop with at most a small amount of logic before it. The only exception

@@ -165,3 +165,37 @@ repl_walker 28 checks passed, their ``record`` check now comparing with
 the four-state reset check, flat timing and clock arrival with the figures
 of ``flat-timing.rst``, the layout-target check, and every bad-input run
 failing as it must.
+
+6 Thinnest hold
+===============
+
+The thinnest hold of every level is +2.9 ps at FF in ``lsp_slice`` (run 13),
+and flat timing finds the same path inside each slice. It is a scan shift
+path between two functional registers of one chain: the ``QN`` output of
+``stage2_desc[52]`` in the result stage drives the ``SI`` pin of
+``u_queue.g_entry[3].word[51]`` in the ingress queue. Launch and capture are
+flip-flops (``SDFHx1``), no macro pin is on it, and its data is scan data.
+Sign-off times it in both modes, since ``scan_en`` held at 0 selects the
+``D`` input but leaves the ``SI`` hold arc in place. The line below is from
+``timing/func/FF/hold.rpt`` of run 13.
+
+.. code-block:: text
+
+   Startpoint: stage2_desc[52]$_DFF_P_
+   Endpoint: u_queue.g_entry[3].word[51]$_DFF_P_
+     0.0911 ^ stage2_desc[52]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     0.1252 v u_queue.g_entry[3].word[51]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+     0.1098 ^ u_queue.g_entry[3].word[51]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     0.0029   slack (MET)
+
+Launch and capture sit behind two different clock gates (``u_stage2_gate``
+and the entry's own gate), so the capture clock arrives 18.7 ps after the
+launch clock, and the path has one flip-flop delay and a short wire. The
+next two paths (+3.8 and +4.1 ps) run from the ``in_desc`` port into the
+ingress queue, whose port budget gives them no hold margin of their own.
+
+The repair margin that holds these paths is the 10 ps hold margin of
+``repair_timing -hold`` after the clock tree (``hold_margin`` in
+``flow/settings.tcl``). The routed and extracted slack came out 7.1 ps
+below that margin. The ECO rounds on the walker repair hold with the same 10 ps margin,
+and the slice, whose layout the ECO does not touch, keeps its database.

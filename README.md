@@ -22,7 +22,7 @@ result, with the run (see `runs/runs.rst`) and the commit of its inputs.
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 850 MHz (1.176 ns) | met at every level, routed and flat | runs 13 to 15, ea1ca8d |
-| Cells, whole engine | about 107,000 | 4,861 slice, 4,179 walker, 6,057 top after synthesis | runs 13 to 15, ea1ca8d |
+| Cells, whole engine | about 107,000 (estimate) | 29,680 synthesized (4,861 a slice, 4,179 walker, 6,057 top), 50,878 as placed with buffers and tree cells, 61,740 with taps | runs 13 to 15, ea1ca8d |
 | `INGRESS_DEPTH` | 8 to 24, nearest 107,000 cells | 24 | run 6, 37ef61a |
 | Placed setup, SS | -59 ps or better | walker +124, slice +219, top +122 ps | runs 2 to 4, 98fd20c |
 | Routed setup, SS | met | slice +216.7, walker +148.2, top +163.4 ps | runs 13 to 15, ea1ca8d |
@@ -33,9 +33,10 @@ result, with the run (see `runs/runs.rst`) and the commit of its inputs.
 | First-copy latency | at most 11 cycles | 8 cycles | runs 13 to 15, ea1ca8d |
 | Walk reads, slice lookups | 1 per cycle | 1.0 and 1.0 | runs 13 to 15, ea1ca8d |
 
-The cell count stays far below the estimate with every unit at full size;
-the cause is recorded in `runs/trial-synthesis.rst`, and no logic was added
-to reach a size.
+The cell count stays far below the estimate with every unit at full size:
+the planned size is about 30,000 synthesized and 51,000 placed cells
+(`doc/plan.rst`, section 1). The cause is recorded in
+`runs/trial-synthesis.rst`, and no logic was added to reach a size.
 
 ## RTL freeze
 
