@@ -155,7 +155,7 @@ $(EARLY_TARGETS): %-early: $$(EARLY_STAGE_$$*)
 # Routing, sign-off and hand-off views
 # ============================================================================
 
-.PHONY: route gds pictures signoff views $(addprefix signoff-,$(LEVELS))
+.PHONY: route gds pictures signoff views views-manifest views-manifest-bad $(addprefix signoff-,$(LEVELS))
 route: flow-route
 gds: flow-gds
 pictures: flow-final-pictures
@@ -177,28 +177,77 @@ signoff:
 	$(MAKE) flat-timing clock-skew flat-timing-bad clock-skew-bad
 	$(MAKE) check-layout check-layout-bad
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC of every level, from the routed
-# databases and the sign-off extraction
-VIEWS := $(BUILD)/views
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
 
-views: gds $(foreach part,$(PARTITIONS),$(part)-abstract)
-	@mkdir -p $(VIEWS)
-	@for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/6_final.gds $(VIEWS)/$$level.gds; \
-	  cp $(BUILD)/$$level/6_final.v $(VIEWS)/$$level.v; \
-	  cp $(BUILD)/$$level/6_final.func.sdc $(VIEWS)/$$level.func.sdc; \
-	  cp $(BUILD)/$$level/6_final.shift.sdc $(VIEWS)/$$level.shift.sdc; \
+# Routed DEF, GDS, netlist, SDC of both modes and SPEF at SS, TT and FF of
+# every level, with the LEF abstract and Liberty at SS, TT and FF of each
+# partition, copied into build/views/REVISION under the design names. The
+# SPEF files are those of the level's whole sign-off run.
+REVISION ?= base
+VIEWS    := $(BUILD)/views/$(REVISION)
+
+# Design name and build folder of each level. The ECO revision takes the
+# walker and the top from their ECO builds and the slice from the base.
+VIEW_LEVELS_base := lsp_slice:lsp_slice repl_walker:repl_walker p2mp_top:p2mp_top
+VIEW_LEVELS_eco  := lsp_slice:lsp_slice repl_walker:repl_walker_eco p2mp_top:p2mp_top_eco
+
+# The ECO builds come from their own targets, so only the base slice is
+# made here. Every file is checked before it is copied, and the folder is
+# filled beside the old one and only then put in its place, so that a
+# failed copy never leaves a partial set for the manifest.
+VIEW_STAGES_base := gds $(foreach part,$(PARTITIONS),$(part)-abstract)
+VIEW_STAGES_eco  := lsp_slice-gds lsp_slice-abstract
+
+views: $(VIEW_STAGES_$(REVISION))
+	@test -n "$(VIEW_LEVELS_$(REVISION))" || { echo "views: REVISION must be base or eco, not '$(REVISION)'"; exit 1; }
+	@rm -rf $(VIEWS).new
+	@mkdir -p $(VIEWS).new
+	@take() { test -s "$$1" || { echo "views: $$1 is missing"; exit 1; }; cp "$$1" "$(VIEWS).new/$$2"; }; \
+	for pair in $(VIEW_LEVELS_$(REVISION)); do \
+	  design=$${pair%%:*}; \
+	  name=$${pair#*:}; \
+	  source=$(BUILD)/$$name; \
+	  take $$source/6_final.def $$design.def; \
+	  take $$source/6_final.gds $$design.gds; \
+	  take $$source/6_final.v $$design.v; \
+	  take $$source/6_final.func.sdc $$design.func.sdc; \
+	  take $$source/6_final.shift.sdc $$design.shift.sdc; \
 	  for corner in SS TT FF; do \
-	    spef=$(BUILD)/signoff/$$level-full/parasitics/$$corner.spef; \
-	    test -f $$spef || { echo "$$spef is missing: run make signoff first"; exit 1; }; \
-	    cp $$spef $(VIEWS)/$$level.$$corner.spef; \
+	    take $(BUILD)/signoff/$$name-full/parasitics/$$corner.spef $$design.$$corner.spef; \
 	  done; \
+	  case " $(PARTITIONS) " in *" $$design "*) \
+	    take $$source/$$name.lef $$design.lef; \
+	    for corner in ss tt ff; do \
+	      take $$source/$${name}_$$corner.lib $${design}_$$corner.lib; \
+	    done;; \
+	  esac; \
 	done
-	@for part in $(PARTITIONS); do \
-	  cp $(BUILD)/$$part/$$part.lef $(VIEWS)/; \
-	  cp $(BUILD)/$$part/$${part}_ss.lib $(BUILD)/$$part/$${part}_tt.lib $(BUILD)/$$part/$${part}_ff.lib $(VIEWS)/; \
-	done
-	@ls $(VIEWS)
+	@rm -rf $(VIEWS)
+	@mv $(VIEWS).new $(VIEWS)
+	@ls -l $(VIEWS)
+
+# Manifest of the views folder, written into runs/ by its generator. It
+# reads the folder as it stands and fails when it is missing or empty.
+VIEWS_MANIFEST := runs/views-$(REVISION).rst
+
+views-manifest:
+	@$(PYTHON) flow/view_manifest.py $(VIEWS) --revision $(REVISION) > $(VIEWS_MANIFEST).new || { rm -f $(VIEWS_MANIFEST).new; exit 1; }
+	@mv $(VIEWS_MANIFEST).new $(VIEWS_MANIFEST)
+	@echo "views-manifest: $(VIEWS_MANIFEST) written from $(VIEWS)"
+
+# The manifest must fail on a missing and on an empty folder.
+views-manifest-bad:
+	@rm -rf $(BUILD)/views-bad
+	@mkdir -p $(BUILD)/views-bad/empty
+	@if $(PYTHON) flow/view_manifest.py $(BUILD)/views-bad/missing --revision bad > /dev/null; then \
+	  echo "views-manifest-bad: a missing folder passed"; exit 1; \
+	fi
+	@if $(PYTHON) flow/view_manifest.py $(BUILD)/views-bad/empty --revision bad > /dev/null; then \
+	  echo "views-manifest-bad: an empty folder passed"; exit 1; \
+	fi
+	@echo "views-manifest-bad: the missing and the empty folder fail as expected"
 
 # ============================================================================
 # Continuous integration
@@ -206,7 +255,7 @@ views: gds $(foreach part,$(PARTITIONS),$(part)-abstract)
 
 .PHONY: ci-flow test ci
 ci-flow: repl_walker-place repl_walker-equiv early repl_walker-check-layout check-layout-bad
-test: function ci-flow own-checks
+test: function ci-flow own-checks views-manifest-bad
 ci: test
 
 # ============================================================================

@@ -98,11 +98,13 @@ in `tools/` only. `build/` holds every result and is never committed.
 | `make synth` | synthesized netlists of every level, with cell counts |
 | `make place` | every level through placement, with pictures and the layout-target check |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the own checks |
-| `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make views REVISION=base` | hand-off views in `build/views/base/` (`REVISION=eco` for the ECO revision): DEF, GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make views-manifest REVISION=base` | `runs/views-base.rst`, the file list of those views with sizes and SHA-256 |
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at
 every level, the walker's flow through placement with an equivalence proof
 of its placed netlist against the RTL, `signoff run --early` at every level,
-the layout-target check and its bad-input run, the scan shift simulation and
-the four-state reset check. A stage reruns when the content of its inputs
+the layout-target check and its bad-input run, the scan shift simulation,
+the four-state reset check, and the view manifest on a missing and an empty
+folder, both of which must fail. A stage reruns when the content of its inputs
 changes, never on file dates.
