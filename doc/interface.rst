@@ -169,7 +169,8 @@ N's label, X's label as tunnel label and N's last flag. The walk then goes
 on at N's sibling, or ends if N was last. The sibling, bypass, last and
 has_bypass fields of a bypass node are never used. In the base revision a
 failed node without a bypass, and a bypass node whose own link is failed,
-still give their copy on the failed link.
+still give their copy on the failed link. The ECO revision drops those
+copies (section 5.5).
 
 The failure-map snapshot of a tree is the value of ``fail_map`` sampled two
 cycles before the read of the tree's root is issued. A change of
@@ -226,6 +227,64 @@ treat the order between slices as free within that bound.
 Without contention, the first copy of a packet is in the egress register
 (``egr_valid`` 1) 8 cycles after the edge at which its descriptor was
 accepted. The limit of the specification is 11 cycles.
+
+5.5 ECO revision
+----------------
+
+This section applies to the ECO revision only. The base revision sends
+every copy as in sections 5.1 to 5.4, and its STATUS register reads 0.
+
+A consumed node drops its copy when its own link is failed in the snapshot
+of its tree and its ``has_bypass`` is 0. The rule is the same for a list
+node and for a bypass node, so the bypass node X of a failed list node N
+drops X's copy when X's link is failed too and X has ``has_bypass`` 0. A
+bypass node whose link is failed and whose ``has_bypass`` is 1 still sends
+its copy on the failed link, because its bypass pointer is never followed.
+The walk goes on exactly as in the base revision: after a dropped list node
+the next read is its sibling, in the next cycle, and after a dropped bypass
+node it is N's sibling.
+
+A dropped copy whose effective last flag is 1 is replaced by a release
+notice (copy 0, last 1, the packet handle, every other field 0), which takes
+the place and the cycle of the copy. The effective last flag is the node's
+own last flag for a list node, the last flag of N for its bypass node, and 1
+for the node at which the walk-length limit ends the walk (section 5.2). Every
+packet therefore ends with one descriptor that has last 1, and a tree whose
+every copy is dropped gives a single release notice. A dropped copy without
+that flag leaves nothing at egress.
+
+The other rules of the walk are those of the base revision, dropped nodes
+included, as listed below.
+
+.. table:: Dropped nodes in the ECO revision
+
+   ============================ ================================================
+   Item                         Rule
+   ============================ ================================================
+   node read                    a dropped node takes its read cycle, so the
+                                copy stream has a gap of one cycle for each
+                                dropped read
+   egress credit                a copy or a release notice uses one entry of
+                                the egress stage, a dropped copy none; the
+                                walk pauses on a dropped node, as on any node,
+                                while the egress stage has no free entry
+   walk-length limit            a dropped list node counts as a list node
+   parity                       the read of a dropped node is checked and
+                                counted like any other node read
+   first-copy latency           a tree whose first k node reads are dropped
+                                has its first descriptor in the egress
+                                register 8 + k cycles after the accepting
+                                edge (9 + k when that descriptor is a bypass
+                                copy)
+   STATUS                       every dropped copy sets ``unprotected_drop``,
+                                a replaced one included (section 8.3)
+   ============================ ================================================
+
+The latency limit of 11 cycles (section 5.4) is measured on trees whose
+first branch is sent. A dropped copy raises no error event and changes no
+error counter. The sustained rate of section 5.3 counts node reads, dropped
+ones included, so a stream of trees still keeps one node read or release
+notice in every cycle.
 
 6 Ingress and egress
 ====================
@@ -422,15 +481,16 @@ The walker registers are listed below.
 
 .. table:: Walker registers
 
-   ===== ============= ==== =====================================================
-   Index Name          Type Fields
-   ===== ============= ==== =====================================================
-   0     STATUS        R/W1C 0 ``unprotected_drop`` (sticky, 0 in the base revision)
-   1     PARITY_ERRORS R/C  15:0 node reads with bad parity
-   2     LIMIT_ERRORS  R/C  15:0 walks ended by the walk-length limit
-   3     FIRST_ERROR   R/C  10:0 node pointer, 11 kind (0 parity, 1 limit),
-                            27:12 sub-LSP ID (0 for a table read), 31 valid
-   ===== ============= ==== =====================================================
+   ===== ============= ===== =====================================================
+   Index Name          Type  Fields
+   ===== ============= ===== =====================================================
+   0     STATUS        R/W1C 0 ``unprotected_drop``, sticky (ECO revision);
+                             reads 0 and ignores writes in the base revision
+   1     PARITY_ERRORS R/C   15:0 node reads with bad parity
+   2     LIMIT_ERRORS  R/C   15:0 walks ended by the walk-length limit
+   3     FIRST_ERROR   R/C   10:0 node pointer, 11 kind (0 parity, 1 limit),
+                             27:12 sub-LSP ID (0 for a table read), 31 valid
+   ===== ============= ===== =====================================================
 
 Each parity error and each limit error raises one error event. Errors found
 in one cycle are all counted but raise a single event. When FIRST_ERROR is
@@ -441,6 +501,13 @@ counted once for each time the walk uses it.
 
 In every partition, a write that clears a counter or FIRST_ERROR in the same
 cycle as a new error leaves the new error recorded.
+
+In the ECO revision, ``unprotected_drop`` is set by every dropped copy
+(section 5.5) and holds until a write to STATUS with bit 0 at 1 clears it.
+A write with bit 0 at 0 leaves it. When a drop and a clearing write fall in
+the same cycle, the drop wins and the bit stays 1. A core reset clears the
+bit, so STATUS reads 0 after a reset until the next drop, whether or not the
+walker has work. The other STATUS bits read 0.
 
 The top registers (target 5) are listed below. They are held on the ring
 clock and are answered without crossing to the core.
@@ -476,6 +543,7 @@ The outcome where requests meet on one address or resource is given below.
    core reset while the core handles a request      ABORTED (or OK if complete)
    ring reset while the core handles a request      request completes, response discarded
    ring reset in mid-frame                          frame dropped, words ignored until idle
+   STATUS clear and a dropped copy in one cycle     ``unprotected_drop`` stays 1 (ECO revision)
    own frame and forwarded frame                    own frame waits for an empty delay line
    two slices with results for one merge cycle      round robin, each served within 4 grants
    ================================================ ===========================================

@@ -892,35 +892,143 @@ within one ``clk`` period of its launch is stable when it is used. The
 asynchronous reset inputs are bounded in the same way. No crossing is
 covered by a blanket false path or a clock group.
 
-12 ECO design-in
-================
+12 ECO revision
+===============
 
-The ECO revision drops the copy of a node whose link has failed and which has
-no bypass pointer, a bypass node included, moves to the sibling in the same
-cycle, and sets the sticky bit ``unprotected_drop`` in the walker's STATUS
-register. When the dropped copy would have carried last (its own last flag,
-or the kept flag of a bypassed node), a release notice is sent in its place.
+12.1 Change
+-----------
 
-The base revision prepares this change as follows.
+Both revisions ship. In the ECO revision the walker drops the copy of a node
+whose link is failed in its tree's snapshot and which has no bypass pointer,
+a bypass node included, goes on to the sibling in the same cycle, and sets
+the sticky bit ``unprotected_drop`` in its STATUS register. The rules seen
+at the ports are given in Eukelade-P2MP replication engine ports, sections
+5.5 and 8.3. The base revision's RTL, scripts and databases stay as they
+are, so that the build still gives the base revision exactly. The ECO's RTL
+change is ``eco/rtl.patch``, which ``make eco-rtl`` applies to a copy of
+``rtl/`` in ``build/eco/rtl``. The ECO configurations ``repl_walker_eco``
+and ``p2mp_top_eco`` read that copy and include the locked limits of their
+levels.
 
-- The failure bit and the effective last flag of each consumed node are
-  carried to the copy build (for a bypass node, its own failure bit and the
-  kept last flag), so that the ECO only gates signals that exist.
-- STATUS bit 0 exists and reads 0.
-- The next address is the same in both revisions, because the walk goes to
-  the sibling of such a node in the base revision too. The ECO therefore
-  changes the copy build and the status register beside the loop, not the
-  address path.
-- The loop budget keeps a 40 ps reserve for the ECO (section 5.4), and the
-  walker keeps 5% of its loop slack and free rows beside the loop for the
-  ECO's cells.
-- The new flip-flop of ``unprotected_drop`` joins an existing clock leaf and
-  scan chain.
+The design-in prepared the change in the base revision. The failure bit of
+every consumed node (for a bypass node, its own) and the effective last flag
+reach the copy build, STATUS bit 0 exists and reads 0, and the next address
+is the same in both revisions. The loop budget keeps a 40 ps reserve on this
+path (section 5.4), and the walker keeps free rows beside the loop.
 
-After netlist freeze the floorplan, the macros, the partition pins and the
-clock tree are frozen, and at most 200 instances are added or moved. The RTL
-change is a patch that the build applies to a copy of the RTL, and the ECO
-revision has a separate sign-off configuration with the same limits.
+12.2 Rules of the ECO revision
+------------------------------
+
+The review of the design-in found six points that bind the ECO (E1 to E6 in
+Eukelade-P2MP design review). They are settled as follows.
+
+.. list-table:: ECO rules
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Rule
+     - Settlement
+   * - E1
+     - The walk loop counts its egress credits with its own produce term.
+       That term is gated with the same drop term as ``copy_valid``, so a
+       copy or a release notice uses a credit and a dropped copy none. A
+       dropped node is still consumed only when a credit is free, like any
+       other node. Without the gate, each drop would take a credit that
+       never returns, and six drops would stop the walker.
+   * - E2
+     - In the base netlist the failure bit has no load in the copy build, so
+       only ``take_bypass`` (failure and bypass flag) of each bank survives
+       synthesis. The ECO plans its drop term from the frozen netlist: it
+       taps per-bank failure nets where they exist, or builds the lookup of
+       the node's link in the snapshot, and the cells of that choice and the
+       path from the SRAM to the copy descriptor are counted and timed before
+       the layout script is written.
+   * - E3
+     - A release notice replaces a dropped copy whose effective last flag is
+       1: the node's own flag, the kept flag of a bypassed node, or the end
+       forced by the walk-length limit. A looping list on one unprotected
+       failed node therefore gives 2,047 drops and one release notice.
+   * - E4
+     - A dropped node takes its read cycle. The model counts the dropped
+       reads of a walk into the slots of the next descriptor of the same
+       packet, in a field wide enough for a whole looping list, and
+       ``walk_reads_per_cycle`` counts node reads, dropped ones included. A
+       tree with k leading drops sends its first copy 8 + k cycles after its
+       descriptor. The 11-cycle limit is measured, as in the base revision,
+       on trees whose first branch is sent.
+   * - E5
+     - The new flip-flop of ``unprotected_drop`` sits beside the error
+       counters on a leaf of ungated ``clk`` with the same synchronous reset
+       as its neighbours, because the leaves near the copy build are gated
+       and would miss its reset and its clears while the walker is idle. It
+       joins an existing scan chain of the walker, which grows by one.
+   * - E6
+     - When a drop and a clearing write of STATUS fall in one cycle, the drop
+       wins and the bit stays 1.
+
+12.3 RTL change
+---------------
+
+The patch touches the walker only. Its changes are listed below.
+
+.. table:: RTL change of the ECO revision
+
+   ================= =========================================================
+   Module            Change
+   ================= =========================================================
+   ``walk_loop``     drop term, the credit use of ``produce`` gated with it
+   ``copy_build``    the same drop term, ``copy_valid`` gated with it unless
+                     the effective last flag is 1, the release-notice fields
+                     selected for a drop, ``node_dropped`` to the register
+                     block
+   ``error_log``     flip-flop ``unprotected_drop``, set by ``node_dropped``,
+                     cleared by ``clear_status``, set ahead of clear
+   ``walker_cfg``    STATUS read of bit 0, ``clear_status`` on a register
+                     write of index 0 with data bit 0 at 1
+   ``repl_walker``   wiring of the three new signals
+   ================= =========================================================
+
+The drop term is ``(list_consume | bypass_consume) & node_failed &
+!node_take_bypass``. Every existing register keeps its name, and one
+flip-flop is added. The ECO as built on the routed database is limited to
+200 instances added or moved, and the floorplan, the macros, the partition
+pins and the clock tree stay frozen. The layout stage and its figures are
+recorded in the run records of the ECO configurations.
+
+12.4 Model and testbench
+------------------------
+
+The model and the testbench take the revision from the plusarg
+``+revision=eco`` (the base revision when it is absent), so that one set of
+bench files runs both revisions. The base runs are unchanged. The design
+files ``designs/repl_walker_eco.json`` and ``designs/p2mp_top_eco.json``
+read the patched RTL in ``build/eco/rtl`` and run the bench runs below, each
+with ``+revision=eco``.
+
+.. list-table:: Testbench runs of the ECO revision
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Cases
+   * - smoke, workload, latency, bypass, backpressure, ring, collide,
+       core_reset, limit
+     - the base runs against the model of the ECO revision: drops in random
+       trees, in the workload at one node read per cycle with its copy
+       stream checked cycle for cycle, under back-pressure, table writes
+       against walks, core resets and the failure-map timing
+   * - drops
+     - unprotected failed nodes at the start, middle and end of a list,
+       seven back to back before a healthy branch, whole trees dropped, a
+       failed bypass node without its own bypass after a middle and a last
+       branch, parity errors on dropped nodes, the 8 + k latency of leading
+       drops, a looping list on one unprotected failed node ending in a
+       release notice at the walk-length limit, failure-map changes during
+       walks with drops
+   * - status
+     - STATUS set, read, cleared, set again, a write of 0, clears lined up
+       with a stream of drops and swept across its end, STATUS after a core
+       reset with the walker idle
 
 13 Verification and sign-off
 ============================

@@ -66,7 +66,10 @@ ea1ca8d and pass. `signoff/pending` is empty. Known weak points: hold at FF
 is thin in the slice (+2.9 ps), two walker mutants survive that cannot be
 seen at the top's ports (`tb/README.rst`), and power and drop rest on
 typical-only SRAM views. The functional ECO (`doc/plan.rst`, section 12)
-is not made yet.
+is not made yet. In the ECO revision a tree whose first k node reads are
+dropped sends its first copy 8 + k cycles after its descriptor, because
+each dropped node still takes its read; the 11-cycle latency target is
+measured on trees whose first branch is sent.
 
 ## Repository
 
