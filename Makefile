@@ -47,6 +47,9 @@ include tests/tests.mk
 # Flat timing and clock arrival across the hierarchy
 include timing/timing.mk
 
+# Patched RTL of the ECO revision
+include eco/eco.mk
+
 # ============================================================================
 # Content stamps
 # ============================================================================
