@@ -103,6 +103,7 @@ $(addprefix $(BUILD)/,$(addsuffix /synth.v,$(LEVELS))): $(BUILD)/%/synth.v: %-sy
 # check, with their own content stamps
 FLOW_BUILD := $(BUILD)
 include flow/flow.mk
+include eco/layout.mk
 
 .PHONY: floorplan place
 floorplan: flow-floorplan
