@@ -1,0 +1,77 @@
+# --------------------------------------------------------------------------
+# repl_walker_eco.toml
+# Sign-off configuration of the ECO revision of repl_walker
+# --------------------------------------------------------------------------
+
+include = "signoff/repl_walker.limits.toml"
+design  = "designs/repl_walker_eco.json"
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+
+# Flip-flop to flip-flop boundaries give the driving level 40% of the
+# period, so an input keeps 470 ps and an output 706 ps of the receiver's
+# 60%. Scan ends take the top's scan port budget. Drivers and loads are the
+# top's port values.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.706]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+# --------------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/repl_walker.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/repl_walker.shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "The scan flip-flops are swapped in after the floorplan and stitched after global placement, so synthesis has no chains."
+
+# --------------------------------------------------------------------------
+# ECO on the base routed database
+# --------------------------------------------------------------------------
+
+[files]
+synth = "build/repl_walker_eco/synth.v"
+def   = "build/repl_walker_eco/6_final.def"
+gds   = "build/repl_walker_eco/6_final.gds"
+
+[frozen]
+start  = "build/repl_walker/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_error_log.unprotected_drop$_DFF_P_"]
+reason = "The sticky status flip-flop is the one register that the ECO adds. It is a new sink on an existing leaf of ungated clk, so the clock tree gains it and nothing else."
+
+[[goal]]
+figure = "eco_instances"
+value  = "cells_added + cells_moved"
+max    = 200
