@@ -75,3 +75,22 @@ repl_walker_eco-gds: repl_walker_eco-route
 	  $(eco_view_env) $(PYTHON) flow/gds.py)
 
 repl_walker_eco: repl_walker_eco-gds repl_walker_eco-abstract
+
+# ----------------------------------------------------------------------------
+# Top on the ECO walker
+# ----------------------------------------------------------------------------
+
+# The top keeps its netlist, placement and routing: the ECO walker has the
+# base's outline, pins and layer covers. Only its GDS is merged again, with
+# the ECO walker's layout in place of the base one.
+TOP_ECO  := $(BUILD)/p2mp_top_eco
+BASE_TOP := $(BUILD)/p2mp_top
+
+.PHONY: p2mp_top_eco-gds
+p2mp_top_eco-gds: repl_walker_eco-gds repl_walker_eco-abstract
+	@mkdir -p $(TOP_ECO)
+	@ln -sfn . $(TOP_ECO)/p2mp_top
+	@ln -sfn ../p2mp_top/6_final.def $(TOP_ECO)/6_final.def
+	@sed -e "s#^lef $(BASE_WALKER)/#lef $(ECO_WALKER)/#" -e "s#^gds $(BASE_WALKER)/#gds $(ECO_WALKER)/#" $(BASE_TOP)/6_final.views > $(TOP_ECO)/6_final.views
+	$(call stage,p2mp_top_eco,6_gds,flow/gds.py $(BASE_TOP)/6_final.def $(TOP_ECO)/6_final.views $(ECO_WALKER)/6_final.gds,$(TOP_ECO)/6_final.gds,\
+	  LEVEL=p2mp_top FLOW_BUILD=$(TOP_ECO) $(PYTHON) flow/gds.py)
