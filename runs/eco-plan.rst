@@ -125,10 +125,38 @@ The 54 points are the 48 descriptor bits that the release notice clears,
 changing its function, and is rebuilt all the same. The descriptor bits
 take about half of the gates.
 
-4 Not yet run
+4 Sign-off of the walker layout
+===============================
+
+``signoff run signoff/repl_walker_eco.toml -j 4 --only
+lock,frozen,equiv,rtl,timing,placement,routing,antenna,grid,macros,goals``
+on the layout of section 3 ended in SIGNOFF PARTIAL with all 17 checks run
+passing (antenna not applicable). Its figures against the base's whole run
+are listed below.
+
+.. table:: Sign-off figures of the walker, base and ECO
+
+   ========================= ============ ============
+   Figure                    Base         ECO
+   ========================= ============ ============
+   Setup slack, SS           +148.2 ps    +56.2 ps
+   Hold slack, FF            +7.0 ps      +7.6 ps
+   Cells added               none         107
+   Cells moved               none         0
+   Cells removed             none         79
+   Nets rerouted             none         390
+   ``cells_added + cells_moved`` goal     107 of 200
+   ========================= ============ ============
+
+The ECO costs 92.0 ps of setup margin, all of it on the credit count and
+copy build, and no hold margin. The rtl check proved 4,064 of 4,065 points
+and left ``u_copy_build.parity_error`` to 20,000 random cycles, as in the
+base.
+
+5 Not yet run
 =============
 
-These figures come from the layout session and from ``eco/timing.tcl``,
-not from sign-off. The equivalence and RTL proofs, flat timing across the
-top, the scan shift simulation with the longer chain and the four-state
-reset check were not run on the ECO layout when this record was written.
+The function checks (bench, gatesim, coverage, mutants), power, static
+drop, DRC, LVS, flat timing across the top, the scan shift simulation with
+the longer chain and the four-state reset check were not run on the ECO
+layout. Neither was any check of the top on the ECO walker.
