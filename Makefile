@@ -47,6 +47,9 @@ include tests/tests.mk
 # Flat timing and clock arrival across the hierarchy
 include timing/timing.mk
 
+# Patched RTL of the ECO revision
+include eco/eco.mk
+
 # ============================================================================
 # Content stamps
 # ============================================================================
@@ -103,6 +106,7 @@ $(addprefix $(BUILD)/,$(addsuffix /synth.v,$(LEVELS))): $(BUILD)/%/synth.v: %-sy
 # check, with their own content stamps
 FLOW_BUILD := $(BUILD)
 include flow/flow.mk
+include eco/layout.mk
 
 .PHONY: floorplan place
 floorplan: flow-floorplan
