@@ -279,6 +279,63 @@ foreach inst [$block getInsts] {
 set ungated_leaves [lmap net $leaves {expr {[ungated $net] ? $net : [continue]}}]
 puts "ECO clock: [llength $ungated_leaves] of [llength $leaves] flop leaves are ungated clk"
 
+# Chains as stitched: each scan_in port leads through buffers to the SI pin
+# of its first flop, and each flop's QN on to the next.
+proc next_scan_flop {net depth} {
+  if {$depth > 8} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin == "SI" && [string match SDFH* $master]} {
+      return $inst
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      set found [next_scan_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$found != {}} {
+        return $found
+      }
+    }
+  }
+  return {}
+}
+
+set chain_of     [dict create]
+set chain_length [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  while {[set flop [next_scan_flop $net 0]] != {}} {
+    if {[dict exists $chain_of $flop]} {
+      error "scan chain $chain runs into [$flop getName] twice"
+    }
+    dict set chain_of $flop $chain
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  dict set chain_length $chain $length
+}
+if {[dict size $chain_length] == 0} {
+  error "no scan chain found from the scan_in ports"
+}
+set shortest [tcl::mathfunc::min {*}[dict values $chain_length]]
+puts "ECO scan: chains [dict get $chain_length] before the new flops"
+
 foreach flop $new_flops {
   lassign [$flop getLocation] x y
 
@@ -302,9 +359,13 @@ foreach flop $new_flops {
   [$flop findITerm CLK] connect $leaf
   touch $leaf
 
-  # Nearest chain link: the flop goes between a flop and its successor.
+  # Nearest link on a shortest chain of the level, so that the chains stay
+  # within one flop of each other and the longest sets the shift time.
   set best {}
   foreach inst $scan_flops {
+    if {![dict exists $chain_of $inst] || [dict get $chain_length [dict get $chain_of $inst]] != $shortest} {
+      continue
+    }
     set out [[$inst findITerm QN] getNet]
     set successor {}
     foreach iterm [$out getITerms] {
@@ -321,6 +382,9 @@ foreach flop $new_flops {
     }
   }
   lassign $best d previous successor
+  set chain [dict get $chain_of $previous]
+  dict incr chain_length $chain
+  set shortest [tcl::mathfunc::min {*}[dict values $chain_length]]
   [$flop findITerm SI] connect [[$previous findITerm QN] getNet]
   [$flop findITerm SE] connect [[$previous findITerm SE] getNet]
   set successor_si [$successor findITerm SI]
@@ -329,8 +393,18 @@ foreach flop $new_flops {
   touch [[$previous findITerm QN] getNet]
   touch [[$previous findITerm SE] getNet]
   puts "ECO flop [$flop getName]: clock leaf [$leaf getName] (beside [$neighbour getName]),\
-        scan between [$previous getName] and [$successor getName]"
+        scan between [$previous getName] and [$successor getName] in chain $chain"
 }
+
+# Chain table in the form of the stitch stage's report, for the scan shift
+# simulation. The walker's chains are all on clk.
+set report [open $eco_dir/scan_chains.rpt w]
+puts $report "Scan chains of $level"
+puts $report [format "  %-6s %-12s %6s" chain clock flops]
+foreach chain [lsort -integer [dict keys $chain_length]] {
+  puts $report [format "  %-6s %-12s %6d" $chain clk [dict get $chain_length $chain]]
+}
+close $report
 
 # ----------------------------------------------------------------------------
 # Sizes and buffers of the new logic
