@@ -107,6 +107,7 @@ $(addprefix $(BUILD)/,$(addsuffix /synth.v,$(LEVELS))): $(BUILD)/%/synth.v: %-sy
 FLOW_BUILD := $(BUILD)
 include flow/flow.mk
 include eco/layout.mk
+include eco/checks.mk
 
 .PHONY: floorplan place
 floorplan: flow-floorplan
@@ -165,14 +166,24 @@ gds: flow-gds
 pictures: flow-final-pictures
 
 # One whole sign-off run at a time, the partitions first, since the top's
-# level check reads their runs.
-# RECORD=--record renews the level's figures in runs/signoff.csv.
-RECORD ?=
+# level check reads their runs. The base revision comes first, then the ECO
+# revision, whose walker starts from the base walker's routed database.
+# RECORD=--record renews each level's figures in runs/signoff.csv, and
+# RELEASE=--release judges the release bars as well.
+RECORD  ?=
+RELEASE ?=
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: %-gds
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(RECORD) --out $(BUILD)/signoff/$*-full
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(RECORD) $(RELEASE) --out $(BUILD)/signoff/$*-full
 
-signoff:
+.PHONY: signoff-base signoff-eco signoff-repl_walker_eco signoff-p2mp_top_eco
+signoff-repl_walker_eco: repl_walker_eco
+	$(SIGNOFF) run signoff/repl_walker_eco.toml -j $(THREADS) $(RECORD) $(RELEASE) --out $(BUILD)/signoff/repl_walker_eco-full
+
+signoff-p2mp_top_eco: p2mp_top_eco-gds
+	$(SIGNOFF) run signoff/p2mp_top_eco.toml -j $(THREADS) $(RECORD) $(RELEASE) --out $(BUILD)/signoff/p2mp_top_eco-full
+
+signoff-base:
 	$(MAKE) signoff-lsp_slice
 	$(MAKE) signoff-repl_walker
 	$(MAKE) signoff-p2mp_top
@@ -180,6 +191,16 @@ signoff:
 	$(MAKE) reset-check reset-check-bad
 	$(MAKE) flat-timing clock-skew flat-timing-bad clock-skew-bad
 	$(MAKE) check-layout check-layout-bad
+
+signoff-eco:
+	$(MAKE) signoff-repl_walker_eco
+	$(MAKE) signoff-p2mp_top_eco
+	$(MAKE) eco-scan-shift eco-reset-check eco-check-layout
+	$(MAKE) eco-flat-timing
+
+signoff:
+	$(MAKE) signoff-base
+	$(MAKE) signoff-eco
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -36,12 +36,19 @@ SCAN_RESETS_p2mp_top := rst_n,ring_rst_n
 
 scan_option = $(if $(SCAN_$(1)_$(2)),--$(3) $(SCAN_$(1)_$(2)))
 
+# Database and chain report of a level. The ECO revision gives its walker's
+# own in SCAN_DB_repl_walker and SCAN_REPORT_repl_walker.
+scan_db     = $(or $(SCAN_DB_$(1)),$(BUILD)/$(1)/$(SCAN_STAGE).odb)
+scan_report = $(or $(SCAN_REPORT_$(1)),$(BUILD)/$(1)/2_3_stitch.log)
+
 # $(call scan_netlists,LEVEL,DIR): writes DIR/NAME.v from each placed database
 define scan_netlists
 	@mkdir -p $(2)
-	@for level in $(SCAN_NETLISTS_$(1)); do \
-	  test -f $(BUILD)/$$level/$(SCAN_STAGE).odb || { echo "$(BUILD)/$$level/$(SCAN_STAGE).odb is missing"; exit 1; }; \
-	  LAYOUT_DB=$(BUILD)/$$level/$(SCAN_STAGE).odb NETLIST_OUT=$(2)/$$level.v \
+	@for pair in $(foreach level,$(SCAN_NETLISTS_$(1)),$(level):$(call scan_db,$(level))); do \
+	  level=$${pair%%:*}; \
+	  database=$${pair#*:}; \
+	  test -f $$database || { echo "$$database is missing"; exit 1; }; \
+	  LAYOUT_DB=$$database NETLIST_OUT=$(2)/$$level.v \
 	    $(PNR) tests/scan/write_netlist.tcl > $(2)/write_$$level.log 2>&1 \
 	    || { tail -n 20 $(2)/write_$$level.log; echo "netlist of $$level not written"; exit 1; }; \
 	done
@@ -53,7 +60,7 @@ define scan_run
 	@$(PYTHON) tests/scan/cell_models.py --models $(KIT_VERILOG)/stdcell --output $(2)/cells.v \
 	  $(foreach level,$(SCAN_NETLISTS_$(1)),$(2)/$(level).v)
 	@$(PYTHON) tests/scan/scan_bench.py --level $(1) --output $(2) --seed $(CHECK_SEED) \
-	  $(foreach level,$(SCAN_NETLISTS_$(1)),--report $(level)=$(BUILD)/$(level)/2_3_stitch.log) \
+	  $(foreach level,$(SCAN_NETLISTS_$(1)),--report $(level)=$(call scan_report,$(level))) \
 	  $(call scan_option,BLOCKS,$(1),blocks) $(call scan_option,CLOCKS,$(1),clocks) $(call scan_option,RESETS,$(1),resets) \
 	  $(foreach level,$(SCAN_NETLISTS_$(1)),$(2)/$(level).v) | tee $(2)/chains.txt
 	@printf '%s\n' +incdir+$(2) $(2)/cells.v $(SCAN_MACROS) \

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist
 
 REPORT_TITLE = re.compile(r"^Scan chains of (\w+)\s*$")
-REPORT_ROW   = re.compile(r"^\s+(\d+)\s+(\w+)\s+(\d+)\s+[\d.]+\s*$")
+REPORT_ROW   = re.compile(r"^\s+(\d+)\s+(\w+)\s+(\d+)(?:\s+[\d.]+)?\s*$")
 
 
 # ----------------------------------------------------------------------------

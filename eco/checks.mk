@@ -1,0 +1,48 @@
+# ============================================================================
+# checks.mk
+# Own checks of the ECO revision
+# ============================================================================
+
+# The root Makefile includes this file after eco/layout.mk. Each check is the
+# base revision's own, run again on the ECO's database, RTL or sign-off
+# folders by a call of make with those inputs in place of the base ones.
+ECO_MAKE      := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+ECO_TOP_RTL   := $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_p2mp_top))
+ECO_SIGNOFF   := $(BUILD)/signoff
+
+.PHONY: eco-check-layout eco-scan-shift eco-reset-check eco-flat-timing eco-own-checks
+
+# ----------------------------------------------------------------------------
+# Layout targets of the ECO walker
+# ----------------------------------------------------------------------------
+
+eco-check-layout: repl_walker_eco-route
+	@test -n "$(PYTHON)" || { echo "PYTHON is not set (tools/tools.mk)"; exit 1; }
+	$(PYTHON) flow/check_layout_targets.py repl_walker --build $(BUILD) --def $(ECO_WALKER)/6_final.def
+
+# ----------------------------------------------------------------------------
+# Scan shift through the walker's chains and the top's, one flop longer
+# ----------------------------------------------------------------------------
+
+eco-scan-shift: repl_walker_eco-route
+	$(ECO_MAKE) repl_walker-scan-shift p2mp_top-scan-shift SCAN_STAGE=6_final SCAN_BUILD=$(BUILD)/scan-eco \
+	  SCAN_DB_repl_walker=$(ECO_WALKER)/6_final.odb SCAN_REPORT_repl_walker=$(ECO_WALKER)/scan_chains.rpt
+
+# ----------------------------------------------------------------------------
+# Four-state reset check of the ECO RTL
+# ----------------------------------------------------------------------------
+
+eco-reset-check: $(ECO_RTL_TARGET)
+	$(ECO_MAKE) reset-check RESET_BUILD=$(BUILD)/reset-eco RTL_p2mp_top="$(ECO_TOP_RTL)"
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock arrival with the ECO walker
+# ----------------------------------------------------------------------------
+
+# The inputs are the whole sign-off runs of repl_walker_eco and p2mp_top_eco,
+# with the base slice's.
+eco-flat-timing:
+	$(ECO_MAKE) flat-timing clock-skew FLAT_BUILD=$(BUILD)/flat-eco \
+	  FLAT_WALKER_DIR=$(ECO_SIGNOFF)/repl_walker_eco-full FLAT_TOP_DIR=$(ECO_SIGNOFF)/p2mp_top_eco-full
+
+eco-own-checks: eco-check-layout eco-scan-shift eco-reset-check
