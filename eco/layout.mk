@@ -94,3 +94,15 @@ p2mp_top_eco-gds: repl_walker_eco-gds repl_walker_eco-abstract
 	@sed -e "s#^lef $(BASE_WALKER)/#lef $(ECO_WALKER)/#" -e "s#^gds $(BASE_WALKER)/#gds $(ECO_WALKER)/#" $(BASE_TOP)/6_final.views > $(TOP_ECO)/6_final.views
 	$(call stage,p2mp_top_eco,6_gds,flow/gds.py $(BASE_TOP)/6_final.def $(TOP_ECO)/6_final.views $(ECO_WALKER)/6_final.gds,$(TOP_ECO)/6_final.gds,\
 	  LEVEL=p2mp_top FLOW_BUILD=$(TOP_ECO) $(PYTHON) flow/gds.py)
+
+# ----------------------------------------------------------------------------
+# Layout picture of the ECO walker
+# ----------------------------------------------------------------------------
+
+.PHONY: repl_walker_eco-final-picture
+repl_walker_eco-final-picture: repl_walker_eco-route
+	@test -n "$(OPENROAD)" || { echo "OPENROAD is not set (tools/tools.mk)"; exit 1; }
+	@mkdir -p doc/images
+	LEVEL=repl_walker FLOW_BUILD=$(BUILD) PICTURE=doc/images/repl_walker_eco.png PICTURE_DEF=$(ECO_WALKER)/6_final.def \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/picture.tcl > $(ECO_WALKER)/final_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_WALKER)/final_picture.log; exit 1; }
