@@ -90,7 +90,7 @@ BASE_TOP := $(BUILD)/p2mp_top
 p2mp_top_eco-gds: repl_walker_eco-gds repl_walker_eco-abstract
 	@mkdir -p $(TOP_ECO)
 	@ln -sfn . $(TOP_ECO)/p2mp_top
-	@ln -sfn ../p2mp_top/6_final.def $(TOP_ECO)/6_final.def
+	@for file in 6_final.def 6_final.v 6_final.func.sdc 6_final.shift.sdc; do ln -sfn ../p2mp_top/$$file $(TOP_ECO)/$$file; done
 	@sed -e "s#^lef $(BASE_WALKER)/#lef $(ECO_WALKER)/#" -e "s#^gds $(BASE_WALKER)/#gds $(ECO_WALKER)/#" $(BASE_TOP)/6_final.views > $(TOP_ECO)/6_final.views
 	$(call stage,p2mp_top_eco,6_gds,flow/gds.py $(BASE_TOP)/6_final.def $(TOP_ECO)/6_final.views $(ECO_WALKER)/6_final.gds,$(TOP_ECO)/6_final.gds,\
 	  LEVEL=p2mp_top FLOW_BUILD=$(TOP_ECO) $(PYTHON) flow/gds.py)
