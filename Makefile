@@ -134,12 +134,16 @@ $(EQUIV_TARGETS): %-equiv: %-place
 # Function checks of every level: lock, design, bench, coverage and mutants.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-FUNCTION_TARGETS := $(addsuffix -function,$(LEVELS))
+ECO_LEVELS       := repl_walker_eco p2mp_top_eco
+FUNCTION_TARGETS := $(addsuffix -function,$(LEVELS) $(ECO_LEVELS))
 EARLY_TARGETS    := $(addsuffix -early,$(LEVELS))
 
 .PHONY: function early $(FUNCTION_TARGETS) $(EARLY_TARGETS)
 function: $(FUNCTION_TARGETS)
 early: $(EARLY_TARGETS)
+
+# The ECO levels simulate the patched RTL copy.
+$(addsuffix -function,$(ECO_LEVELS)): eco-rtl
 
 $(FUNCTION_TARGETS): %-function:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function/$*
@@ -280,7 +284,7 @@ views-manifest-bad:
 
 .PHONY: ci-flow test ci
 ci-flow: repl_walker-place repl_walker-equiv early repl_walker-check-layout check-layout-bad
-test: function ci-flow own-checks views-manifest-bad
+test: function ci-flow own-checks eco-reset-check views-manifest-bad
 ci: test
 
 # ============================================================================
