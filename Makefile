@@ -199,7 +199,7 @@ signoff-base:
 signoff-eco:
 	$(MAKE) signoff-repl_walker_eco
 	$(MAKE) signoff-p2mp_top_eco
-	$(MAKE) eco-scan-shift eco-reset-check eco-check-layout
+	$(MAKE) eco-scan-shift eco-reset-check eco-check-layout eco-top-unchanged eco-top-unchanged-bad
 	$(MAKE) eco-flat-timing
 
 signoff:

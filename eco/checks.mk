@@ -10,7 +10,7 @@ ECO_MAKE      := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 ECO_TOP_RTL   := $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_p2mp_top))
 ECO_SIGNOFF   := $(BUILD)/signoff
 
-.PHONY: eco-check-layout eco-scan-shift eco-reset-check eco-flat-timing eco-own-checks
+.PHONY: eco-check-layout eco-scan-shift eco-reset-check eco-flat-timing eco-top-unchanged eco-top-unchanged-bad eco-own-checks
 
 # ----------------------------------------------------------------------------
 # Layout targets of the ECO walker
@@ -45,4 +45,26 @@ eco-flat-timing:
 	$(ECO_MAKE) flat-timing clock-skew FLAT_BUILD=$(BUILD)/flat-eco \
 	  FLAT_WALKER_DIR=$(ECO_SIGNOFF)/repl_walker_eco-full FLAT_TOP_DIR=$(ECO_SIGNOFF)/p2mp_top_eco-full
 
-eco-own-checks: eco-check-layout eco-scan-shift eco-reset-check
+# ----------------------------------------------------------------------------
+# Top layout of the ECO revision against the base
+# ----------------------------------------------------------------------------
+
+# The ECO leaves the top's layout as the base's, which the frozen check of
+# p2mp_top_eco can't judge (signoff/pending). The two DEF files must be equal
+# byte for byte, and a DEF with one component moved must fail.
+eco_same_def = test "$$(sha256sum < $(1))" = "$$(sha256sum < $(2))"
+
+eco-top-unchanged: p2mp_top_eco-gds
+	@$(call eco_same_def,$(TOP_ECO)/6_final.def,$(BASE_TOP)/6_final.def) \
+	  || { echo "eco-top-unchanged: the ECO top's DEF differs from the base top's"; exit 1; }
+	@echo "eco-top-unchanged: the ECO top's DEF equals the base top's, $$(sha256sum < $(BASE_TOP)/6_final.def | cut -c1-16)"
+
+eco-top-unchanged-bad: p2mp_top_eco-gds
+	@mkdir -p $(BUILD)/eco-bad
+	@awk 'moved == 0 && /^ *- u_walker / { sub(/\( [0-9]+ /, "( 1 "); moved = 1 } { print }' $(TOP_ECO)/6_final.def > $(BUILD)/eco-bad/6_final.def
+	@if $(call eco_same_def,$(BUILD)/eco-bad/6_final.def,$(BASE_TOP)/6_final.def); then \
+	  echo "eco-top-unchanged-bad: a moved walker passed"; exit 1; \
+	fi
+	@echo "eco-top-unchanged-bad: the DEF with the walker moved fails as expected"
+
+eco-own-checks: eco-check-layout eco-scan-shift eco-reset-check eco-top-unchanged eco-top-unchanged-bad

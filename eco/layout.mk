@@ -81,8 +81,10 @@ repl_walker_eco: repl_walker_eco-gds repl_walker_eco-abstract
 # ----------------------------------------------------------------------------
 
 # The top keeps its netlist, placement and routing: the ECO walker has the
-# base's outline, pins and layer covers. Only its GDS is merged again, with
-# the ECO walker's layout in place of the base one.
+# base's outline, pins and layer covers. The base top's DEF, netlist and SDC
+# files are copied as the ECO top's own. Its DEF is read with the ECO
+# walker's abstract and written again, and its GDS is merged with the ECO
+# walker's layout in place of the base one.
 TOP_ECO  := $(BUILD)/p2mp_top_eco
 BASE_TOP := $(BUILD)/p2mp_top
 
@@ -90,7 +92,9 @@ BASE_TOP := $(BUILD)/p2mp_top
 p2mp_top_eco-gds: repl_walker_eco-gds repl_walker_eco-abstract
 	@mkdir -p $(TOP_ECO)
 	@ln -sfn . $(TOP_ECO)/p2mp_top
-	@for file in 6_final.def 6_final.v 6_final.func.sdc 6_final.shift.sdc; do ln -sfn ../p2mp_top/$$file $(TOP_ECO)/$$file; done
+	@for file in 6_final.v 6_final.func.sdc 6_final.shift.sdc; do rm -f $(TOP_ECO)/$$file; cp $(BASE_TOP)/$$file $(TOP_ECO)/$$file; done
+	$(call stage,p2mp_top_eco,6_final,eco/top.tcl $(BASE_TOP)/6_final.def $(ECO_WALKER)/repl_walker.lef,$(TOP_ECO)/6_final.def,\
+	  LEVEL=p2mp_top ECO_WALKER_LEF=$(ECO_WALKER)/repl_walker.lef ECO_TOP_DEF=$(TOP_ECO)/6_final.def $(ECO_PNR) eco/top.tcl)
 	@sed -e "s#^lef $(BASE_WALKER)/#lef $(ECO_WALKER)/#" -e "s#^gds $(BASE_WALKER)/#gds $(ECO_WALKER)/#" $(BASE_TOP)/6_final.views > $(TOP_ECO)/6_final.views
 	$(call stage,p2mp_top_eco,6_gds,flow/gds.py $(BASE_TOP)/6_final.def $(TOP_ECO)/6_final.views $(ECO_WALKER)/6_final.gds,$(TOP_ECO)/6_final.gds,\
 	  LEVEL=p2mp_top FLOW_BUILD=$(TOP_ECO) $(PYTHON) flow/gds.py)

@@ -237,7 +237,7 @@ reason = "The ring reset is asserted asynchronously and released through its own
 # again with the ECO walker's layout.
 [files]
 synth = "build/p2mp_top/synth.v"
-def   = "build/p2mp_top/6_final.def"
+def   = "build/p2mp_top_eco/6_final.def"
 gds   = "build/p2mp_top_eco/6_final.gds"
 
 [frozen]
