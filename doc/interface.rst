@@ -350,6 +350,10 @@ clear, ``ingN_ready`` rises and the tables read as 0, so every lookup misses
 until the host loads the tables again. ``ingN_ready`` rises within 300
 cycles of the rising edge of ``rst_n``.
 
+No node read is issued while the clear runs. The walker takes no tree from
+its queue until the clear has ended, and its first root read comes in the
+first cycle after the clear at the earliest.
+
 An error event that has not yet crossed to the ring side when a core reset
 starts is lost, as are the error counters of the reset partitions.
 
@@ -438,6 +442,11 @@ empty and several errors are found in one cycle, a node parity error is
 recorded before a limit error, and a limit error before a table-read parity
 error. A node read that a pause discards is not checked, so a bad word is
 counted once for each time the walk uses it.
+
+The walker answers every write, to a register or to the node table, with
+response data 0 on its configuration bus, whatever the register holds. The
+ring response to a write carries no data word, so this rule is seen only
+at the walker's own ports.
 
 In every partition, a write that clears a counter or FIRST_ERROR in the same
 cycle as a new error leaves the new error recorded.
