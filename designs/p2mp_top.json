@@ -78,7 +78,8 @@
       "+test=collide",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=limit"
+      "+test=limit",
+      "+test=saturate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -73,7 +73,8 @@
       "+test=collide",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=limit"
+      "+test=limit",
+      "+test=saturate"
     ],
     "instance": "dut.u_walker"
   },

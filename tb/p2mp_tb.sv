@@ -1620,6 +1620,63 @@ module p2mp_tb;
     end
   endtask
 
+  // Counter saturation, ring resets against the core's handshakes
+  task automatic run_saturate();
+    bit [31:0] none[$];
+    bit [31:0] data[$];
+    bit [10:0] loop [3];
+    bit [63:0] word;
+    longint    frame_end;
+    int        answer;
+    int        status;
+    standard_tables(2, 2, 1);
+
+    // Ring reset swept across a slice table read that the core is running,
+    // from before the core takes it to just before its response
+    u_ring.start_request(1, OP_READ, bucket_address(0, 5), none);
+    frame_end = ring_cycle;
+    u_ring.finish_request(1, bucket_address(0, 5), 4, status, data);
+    check(status == ST_OK, "reference table read");
+    answer = int'(u_ring.response_start - frame_end);
+    for (int delay = 0; delay < answer - 2; delay++) begin
+      u_ring.idle(10);
+      u_ring.start_request(1, OP_READ, bucket_address(0, 5), none);
+      u_ring.idle(delay);
+      ring_rst_n = 1'b0;
+      u_ring.idle(1);
+      ring_rst_n = 1'b1;
+      u_ring.expect_silence(40);
+    end
+    slice_read_check(1, 0, 5);
+
+    // Looping list of three nodes, each with bad parity
+    foreach (loop[i])
+      loop[i] = 11'(alloc_node());
+    foreach (loop[i]) begin
+      word     = make_node(6'(i + 1), 20'hC0001 + 20'(i), loop[(i + 1) % 3], 11'h0, 1'b0, 1'b0);
+      word[63] = ~word[63];
+      node_write_ok(loop[i], word);
+    end
+    add_context(0, 20'h0200A, 12'h02A, 16'h2A2A, loop[0], 1'b0);
+
+    // 33 walks of 2,048 bad reads take PARITY_ERRORS past 0xFFFF, and ring
+    // resets land in the stream of error events
+    for (int walk = 0; walk < 33; walk++)
+      send(0, make_desc(20'h0200A, 12'h02A, new_handle(0)));
+    for (int reset = 0; reset < 24; reset++) begin
+      u_ring.idle(300 + 7 * reset);
+      ring_rst_n = 1'b0;
+      u_ring.idle(1 + reset % 3);
+      ring_rst_n = 1'b1;
+    end
+    drain(80000);
+    u_ring.idle(30);
+    check_registers();
+    clear_one(WALKER, 1, 32'h0);
+    clear_one(WALKER, 2, 32'h0);
+    check_partition_registers(WALKER);
+  endtask
+
   // ==========================================================================
   // Sequence and verdict
   // ==========================================================================
@@ -1643,6 +1700,7 @@ module p2mp_tb;
       "core_reset":   run_core_reset();
       "ring_reset":   run_ring_reset();
       "limit":        run_limit();
+      "saturate":     run_saturate();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain(20000);
