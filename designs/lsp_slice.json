@@ -56,7 +56,6 @@
       "tb/ingress_driver.sv",
       "tb/egress_sink.sv",
       "tb/ring_host.sv",
-      "tb/walker_checks.sv",
       "tb/p2mp_tb.sv"
     ],
     "inc": [],

@@ -15,6 +15,18 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # --------------------------------------------------------------------------
+# Walker bench
+# --------------------------------------------------------------------------
+
+# Write-response data and the table clear are seen only at the walker's own
+# ports, which the top-level bench may not reach.
+[[extra_bench]]
+top       = "walker_tb"
+files     = ["model/p2mp_model_pkg.sv", "tb/p2mp_tb_pkg.sv", "tb/walker_checks.sv", "tb/walker_tb.sv"]
+plusargs  = ["+test=ports"]
+timescale = "1ns/1ps"
+
+# --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------
 

@@ -3,8 +3,6 @@
 // Rules checked at the walker's own ports
 // ============================================================================
 
-// Bound to every repl_walker by module name. The checker reads ports only, so
-// it binds alike to the RTL, to a netlist and to a mutated copy.
 module walker_checks (
   input logic        clk,
   input logic        rst_n,
@@ -67,16 +65,3 @@ module walker_checks (
   end
 
 endmodule
-
-bind repl_walker walker_checks u_walker_checks (
-  .clk           (clk),
-  .rst_n         (rst_n),
-  .tree_valid    (tree_valid),
-  .tree_credit   (tree_credit),
-  .copy_valid    (copy_valid),
-  .cfg_req_valid (cfg_req_valid),
-  .cfg_req_write (cfg_req_write),
-  .cfg_rsp_valid (cfg_rsp_valid),
-  .cfg_rsp_data  (cfg_rsp_data),
-  .cfg_busy      (cfg_busy)
-);

@@ -1,0 +1,232 @@
+// ============================================================================
+// walker_tb.sv
+// Walker bench for rules seen only at its ports
+// ============================================================================
+
+module walker_tb;
+
+  import p2mp_pkg::*;
+  import p2mp_model_pkg::*;
+  import p2mp_tb_pkg::*;
+
+  // ==========================================================================
+  // Clock, reset and ports
+  // ==========================================================================
+
+  real          period_ns;
+  string        test_name;
+
+  logic         clk;
+  logic         rst_n;
+  logic         tree_valid;
+  logic         tree_credit;
+  logic [59:0]  tree_data;
+  logic         copy_valid;
+  logic         copy_credit = 1'b0;
+  logic [79:0]  copy_desc;
+  logic [63:0]  fail_map;
+  logic         cfg_req_valid;
+  logic         cfg_req_write;
+  logic [13:0]  cfg_req_addr;
+  logic [31:0]  cfg_req_data;
+  logic         cfg_rsp_valid;
+  logic [31:0]  cfg_rsp_data;
+  logic         cfg_busy;
+  logic         err_event;
+  logic [3:0]   scan_out;
+
+  repl_walker dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .tree_valid    (tree_valid),
+    .tree_credit   (tree_credit),
+    .tree_data     (tree_data),
+    .copy_valid    (copy_valid),
+    .copy_credit   (copy_credit),
+    .copy_desc     (copy_desc),
+    .fail_map      (fail_map),
+    .cfg_req_valid (cfg_req_valid),
+    .cfg_req_write (cfg_req_write),
+    .cfg_req_addr  (cfg_req_addr),
+    .cfg_req_data  (cfg_req_data),
+    .cfg_rsp_valid (cfg_rsp_valid),
+    .cfg_rsp_data  (cfg_rsp_data),
+    .cfg_busy      (cfg_busy),
+    .err_event     (err_event),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (4'd0),
+    .scan_out      (scan_out)
+  );
+
+  walker_checks u_checks (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .tree_valid    (tree_valid),
+    .tree_credit   (tree_credit),
+    .copy_valid    (copy_valid),
+    .cfg_req_valid (cfg_req_valid),
+    .cfg_req_write (cfg_req_write),
+    .cfg_rsp_valid (cfg_rsp_valid),
+    .cfg_rsp_data  (cfg_rsp_data),
+    .cfg_busy      (cfg_busy)
+  );
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    #(0.1);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ==========================================================================
+  // Egress credits and copy log
+  // ==========================================================================
+
+  // Every copy is taken at once and its credit returned two cycles later,
+  // as the egress buffer does with a free entry.
+  logic [1:0]   credit_delay = 2'b00;
+  bit   [79:0]  copies[$];
+
+  always @(posedge clk) begin
+    credit_delay <= {credit_delay[0], copy_valid === 1'b1};
+    copy_credit  <= credit_delay[1];
+    if (rst_n && copy_valid === 1'b1)
+      copies.push_back(copy_desc);
+  end
+
+  // ==========================================================================
+  // Tasks
+  // ==========================================================================
+
+  task automatic push_tree(bit hit, bit [10:0] root, bit [15:0] sublsp, bit [31:0] handle);
+    @(negedge clk);
+    tree_valid = 1'b1;
+    tree_data  = {hit, root, sublsp, handle};
+    @(negedge clk);
+    tree_valid = 1'b0;
+    tree_data  = '0;
+  endtask
+
+  task automatic request(bit write, bit [13:0] address, bit [31:0] data, output bit [31:0] answer);
+    int waited;
+    @(negedge clk);
+    cfg_req_valid = 1'b1;
+    cfg_req_write = write;
+    cfg_req_addr  = address;
+    cfg_req_data  = data;
+    @(negedge clk);
+    cfg_req_valid = 1'b0;
+    waited = 0;
+    while (cfg_rsp_valid !== 1'b1 && waited < 20) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(waited < 20, $sformatf("no walker response to address %04h", address));
+    answer = cfg_rsp_data;
+    @(negedge clk);
+  endtask
+
+  task automatic node_write(bit [10:0] pointer, bit [63:0] word);
+    bit [31:0] answer;
+    request(1'b1, {3'b100, pointer}, word[31:0], answer);
+    request(1'b1, {3'b101, pointer}, word[63:32], answer);
+  endtask
+
+  task automatic register_expect(int index, bit [31:0] expected, string name);
+    bit [31:0] answer;
+    request(1'b0, 14'(index), 32'h0, answer);
+    check(answer == expected, $sformatf("%s reads %08h, expected %08h", name, answer, expected));
+  endtask
+
+  task automatic wait_copies(int count);
+    int waited;
+    waited = 0;
+    while (copies.size() < count && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(copies.size() == count, $sformatf("%0d copies, expected %0d", copies.size(), count));
+  endtask
+
+  // ==========================================================================
+  // Sequence and verdict
+  // ==========================================================================
+
+  initial begin
+    bit [63:0] word;
+    bit [79:0] expected;
+    int        clear_left;
+
+    errors        = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "ports";
+    if (test_name != "ports")
+      fail($sformatf("unknown test %s", test_name));
+    rst_n         = 1'b1;
+    tree_valid    = 1'b0;
+    tree_data     = '0;
+    fail_map      = '0;
+    cfg_req_valid = 1'b0;
+    cfg_req_write = 1'b0;
+    cfg_req_addr  = '0;
+    cfg_req_data  = '0;
+
+    // Reset, then a miss pushed while the table clear runs
+    repeat (3) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    copies.delete();
+    rst_n = 1'b1;
+    repeat (40) @(negedge clk);
+    check(cfg_busy === 1'b1, "walker not busy 40 cycles into its clear");
+    push_tree(1'b0, 11'h0, 16'h0, 32'hC1EA_0001);
+    clear_left = 0;
+    while (cfg_busy === 1'b1 && clear_left < 400) begin
+      @(negedge clk);
+      clear_left++;
+    end
+    check(clear_left > 100, $sformatf("clear ended %0d cycles after the push", clear_left));
+    wait_copies(1);
+    if (copies.size() > 0)
+      check(copies[0] == release_notice(32'hC1EA_0001),
+            $sformatf("release notice %020h after the clear", copies[0]));
+
+    // A node with bad parity raises PARITY_ERRORS and FIRST_ERROR
+    word     = make_node(6'd5, 20'hBEEF5, 11'h0, 11'h0, 1'b1, 1'b0);
+    word[63] = ~word[63];
+    node_write(11'h123, word);
+    push_tree(1'b1, 11'h123, 16'h0ABC, 32'hC1EA_0002);
+    wait_copies(2);
+    expected = make_copy(32'hC1EA_0002, 6'd5, 20'hBEEF5, 20'h0, 1'b1);
+    if (copies.size() > 1)
+      check(copies[1] == expected, $sformatf("copy %020h, expected %020h", copies[1], expected));
+    register_expect(1, 32'h1, "PARITY_ERRORS");
+    register_expect(3, {1'b1, 3'b000, 16'h0ABC, 1'b0, 11'h123}, "FIRST_ERROR");
+
+    // Writes to set registers are answered with 0 (checked in walker_checks)
+    begin
+      bit [31:0] answer;
+      request(1'b1, 14'd1, 32'hFFFF_FFFF, answer);
+      request(1'b1, 14'd3, 32'h0000_0000, answer);
+    end
+    register_expect(1, 32'h0, "PARITY_ERRORS after its clear");
+    register_expect(3, 32'h0, "FIRST_ERROR after its clear");
+
+    repeat (20) @(negedge clk);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", errors, first_failure);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(50_000.0);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
