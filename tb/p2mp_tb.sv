@@ -1412,6 +1412,7 @@ module p2mp_tb;
     drain(8000);
     egress_mode = 0;
     check_registers();
+    reset_after_withdrawn();
   endtask
 
   task automatic run_ring_reset();
@@ -1675,6 +1676,59 @@ module p2mp_tb;
     clear_one(WALKER, 1, 32'h0);
     clear_one(WALKER, 2, 32'h0);
     check_partition_registers(WALKER);
+  endtask
+
+  // Core reset against a new request that meets a withdrawn one in the core
+  task automatic reset_after_withdrawn();
+    bit [127:0] word;
+    bit [31:0]  none[$];
+    bit [31:0]  data[$];
+    longint     ready_cycle;
+    int         status;
+    int         outcome [4];
+    bit         second_sent;
+    word = {make_context(1'b1, 20'h3C3C3, 12'h03C, 16'h3C3C, 11'h33C),
+            make_context(1'b1, 20'h0C3C3, 12'h0C3, 16'hC3C3, 11'h0C3)};
+    foreach (outcome[i])
+      outcome[i] = 0;
+
+    // A ring reset withdraws a table read in the core, a register read
+    // follows in the first cycle after the reset, and a core reset is swept
+    // across the tail of the withdrawn read
+    for (int ring_delay = 1; ring_delay <= 3; ring_delay++) begin
+      for (int step = 0; step < 15; step++) begin
+        slice_write_ok(1, 2, 78, word);
+        u_ring.idle(4);
+        second_sent = 1'b0;
+        fork
+          begin
+            u_ring.start_request(1, OP_READ, bucket_address(2, 78), none);
+            u_ring.idle(ring_delay);
+            ring_rst_n = 1'b0;
+            u_ring.idle(1);
+            ring_rst_n = 1'b1;
+            u_ring.idle(1);
+            second_sent = 1'b1;
+            u_ring.request(2, OP_READ, 14'd7, none, 1, status, data);
+          end
+          begin
+            wait (second_sent);
+            #(1.5 * step);
+            core_reset(2.0, 64'h0, 1'b0, 0, ready_cycle);
+          end
+        join
+        outcome[status & 3]++;
+        check(status == ST_OK || status == ST_BUSY || status == ST_ABORT,
+              $sformatf("register read answered %0d after a withdrawn read, step %0d", status, step));
+        check(data.size() == 1 && data[0] == 32'h0,
+              $sformatf("unlisted register of slice 2 reads nonzero after a withdrawn read, step %0d", step));
+        u_ring.idle(20);
+      end
+    end
+    $display("core reset after a withdrawn read: %0d OK, %0d BUSY, %0d ABORTED", outcome[0], outcome[1], outcome[2]);
+    slice_write_ok(1, 2, 78, word);
+    slice_read_check(1, 2, 78);
+    check_registers();
   endtask
 
   // ==========================================================================
