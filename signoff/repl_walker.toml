@@ -27,6 +27,15 @@ plusargs  = ["+test=ports"]
 timescale = "1ns/1ps"
 
 # --------------------------------------------------------------------------
+# Coverage
+# --------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "error_log"
+text   = ["assign limit_step = limit_sum[16] ? 16'hFFFF : limit_sum[15:0];"]
+reason = "LIMIT_ERRORS saturates only after 65,535 walks of 2,048 reads (about 134 million cycles), far beyond a bench run; PARITY_ERRORS has the same saturating adder and the saturate run drives it past 0xFFFF."
+
+# --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------
 
