@@ -63,8 +63,9 @@ with identical layouts and repeated every verdict (81 minutes at 8 threads,
 arrival across the hierarchy, the scan shift simulation on the final
 netlists, the four-state reset check and the layout-target check ran at
 ea1ca8d and pass. `signoff/pending` is empty. Known weak points: hold at FF
-is thin in the slice (+2.9 ps), two walker mutants survive that cannot be
-seen at the top's ports (`tb/README.rst`), and power and drop rest on
+is thin in the slice (+2.9 ps), two walker mutants that cannot be seen at
+the top's ports are caught only by the walker's own bench, which a release
+run does not count (`tb/README.rst`), and power and drop rest on
 typical-only SRAM views. The functional ECO (`doc/plan.rst`, section 12)
 is not made yet.
 
