@@ -15,6 +15,27 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # --------------------------------------------------------------------------
+# Walker bench
+# --------------------------------------------------------------------------
+
+# Write-response data and the table clear are seen only at the walker's own
+# ports, which the top-level bench may not reach.
+[[extra_bench]]
+top       = "walker_tb"
+files     = ["model/p2mp_model_pkg.sv", "tb/p2mp_tb_pkg.sv", "tb/walker_checks.sv", "tb/walker_tb.sv"]
+plusargs  = ["+test=ports"]
+timescale = "1ns/1ps"
+
+# --------------------------------------------------------------------------
+# Coverage
+# --------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "error_log"
+text   = ["assign limit_step = limit_sum[16] ? 16'hFFFF : limit_sum[15:0];"]
+reason = "LIMIT_ERRORS saturates only after 65,535 walks of 2,048 reads (about 134 million cycles), far beyond a bench run; PARITY_ERRORS has the same saturating adder and the saturate run drives it past 0xFFFF."
+
+# --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------
 
