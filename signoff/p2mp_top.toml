@@ -232,3 +232,42 @@ from   = ["ring_rst_n"]
 to     = ["u_ring.u_ring_reset*"]
 modes  = ["func"]
 reason = "The ring reset is asserted asynchronously and released through its own two-stage reset synchronizer."
+
+# --------------------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------------------
+
+# R3, two-entry egress buffer
+[[fault]]
+patch = "tests/cases/faults/r3_backpressure_skid_buffer.patch"
+fails = "bench:run/test=backpressure"
+
+# R4, core busy without the table clear
+[[fault]]
+patch = "tests/cases/faults/r4_core_reset_busy_ignored.patch"
+fails = "bench:run/test=core_reset"
+
+# S1, own frame ahead of the delay line
+[[fault]]
+patch = "tests/cases/faults/s1_ring_no_delay_line_wait.patch"
+fails = "bench:run/test=ring"
+
+# S2, outstanding request overwritten
+[[fault]]
+patch = "tests/cases/faults/s2_ring_overwrite_outstanding.patch"
+fails = "bench:run/test=ring"
+
+# S3, no idle guard after a ring reset
+[[fault]]
+patch = "tests/cases/faults/s3_ring_reset_no_idle_guard.patch"
+fails = "bench:run/test=ring_reset"
+
+# S5, core reset without the stretch, a listed miss
+[[fault]]
+patch = "tests/cases/faults/s5_core_reset_no_stretch.patch"
+fails = "bench:run/test=core_reset"
+
+# S5, one-cycle core reset
+[[fault]]
+patch = "tests/cases/faults/s5_core_reset_one_cycle.patch"
+fails = "bench:run/test=core_reset"

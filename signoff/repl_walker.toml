@@ -60,3 +60,22 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "The scan flip-flops are swapped in after the floorplan and stitched after global placement, so synthesis has no chains."
+
+# --------------------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------------------
+
+# R1, no kept last flag at a bypass
+[[fault]]
+patch = "tests/cases/faults/r1_bypass_last_flag.patch"
+fails = "bench:run/test=bypass"
+
+# R2, one-cycle stall on the node's bank
+[[fault]]
+patch = "tests/cases/faults/r2_collide_one_cycle_stall.patch"
+fails = "bench:run/test=collide"
+
+# S4, bypass reads counted toward the limit
+[[fault]]
+patch = "tests/cases/faults/s4_limit_counts_bypass.patch"
+fails = "bench:run/test=limit"
