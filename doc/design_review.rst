@@ -39,7 +39,7 @@ specification, section 13.1) or of the flow.
      - The loop keeps B's sibling, label and last flag until X's copy is
        written. X's copy takes B's last flag, and the walk goes to the next
        queued root when B was last.
-     - bypass
+     - bypass (planted fault ``r1_bypass_last_flag``)
    * - R2
      - The walk reads node 0x019 (bank 1) and a ring write to node 0x141
        (bank 1, row 40) takes the next cycle. A one-cycle stall re-read 0x019
@@ -49,7 +49,7 @@ specification, section 13.1) or of the flow.
      - A table access to the bank of the current node stalls the walk for two
        cycles (the access, then the re-read), and an access to another bank
        for one.
-     - collide
+     - collide (planted fault ``r2_collide_one_cycle_stall``)
    * - R3
      - Egress ready falls while the walker sends one copy per cycle. With a
        two-entry skid buffer and ready registered on both sides of the
@@ -58,7 +58,7 @@ specification, section 13.1) or of the flow.
      - serious
      - All boundaries between levels use credits, with a receiving buffer
        that covers the credit loop. The top ports keep valid and ready.
-     - backpressure
+     - backpressure (planted fault ``r3_backpressure_skid_buffer``)
    * - R4
      - A host reloads a slice table about 100 ns after a core reset, while
        the slice is still clearing row 85 of 256. The slice gave no answer,
@@ -67,7 +67,7 @@ specification, section 13.1) or of the flow.
      - Each partition holds a registered ``cfg_busy`` from reset to the end
        of its clear. The ring side sees the combined core busy through a
        synchronizer and answers BUSY while it is set.
-     - core_reset
+     - core_reset (planted fault ``r4_core_reset_busy_ignored``)
    * - R5
      - A read from bank 0 (x = 26 um) whose next address goes to bank 7
        (x = 204 um) runs about 246 um of wire into a 114 fF address net.
@@ -149,7 +149,7 @@ specification, section 13.1) or of the flow.
        frame starts only when the delay line is empty and ``ring_in_valid``
        is 0, and is sent whole. Six cycles is the longest own frame plus one
        idle cycle.
-     - ring
+     - ring (planted fault ``s1_ring_no_delay_line_wait``)
    * - S2
      - A host sends a table write and then a second request before the first
        response. The second frame overwrites the held request while the core
@@ -158,7 +158,7 @@ specification, section 13.1) or of the flow.
      - One request is outstanding from the end of its frame to the last word
        of its response. A frame taken meanwhile is discarded and sets the
        overrun bit, and the outstanding request is not disturbed.
-     - ring
+     - ring (planted fault ``s2_ring_overwrite_outstanding``)
    * - S3
      - A ring reset alone ends while the last two words of a five-word table
        write are still arriving. The first of them is decoded as a header,
@@ -167,7 +167,7 @@ specification, section 13.1) or of the flow.
      - serious
      - After a ring reset, ring words are ignored until one cycle with
        ``ring_in_valid`` at 0 has been seen.
-     - ring_reset
+     - ring_reset (planted fault ``s3_ring_reset_no_idle_guard``)
    * - S4
      - A tree of 1,100 branches whose links all fail over to one shared
        bypass node takes two reads per branch. Counting bypass reads, the
@@ -176,7 +176,7 @@ specification, section 13.1) or of the flow.
      - serious
      - Only list nodes count toward the limit. The node table has 2,048
        entries, so a list that visits no node twice is never cut.
-     - limit
+     - limit (planted fault ``s4_limit_counts_bypass``)
    * - S5
      - A pulse on ``rst_n`` shorter than one cycle gives a reset of one cycle.
        A result that a slice registers just before its reset enters the
@@ -188,7 +188,8 @@ specification, section 13.1) or of the flow.
      - The core reset is stretched to at least 16 cycles after its
        synchronizer and drives all levels from one register, so all levels
        are in reset together for at least 15 cycles.
-     - core_reset
+     - core_reset (planted fault ``s5_core_reset_one_cycle``, and
+       ``s5_core_reset_no_stretch``, which it does not catch)
    * - S6
      - With four-entry boundary buffers, a slice that bursts back-to-back
        misses reaches only 0.8 lookups per cycle, because it uses its credit
@@ -204,3 +205,9 @@ specification, section 13.1) or of the flow.
 No run of the testbench or of the flow had been made when this table was
 written. The ECO revision's bench run of R6 belongs to the ECO configuration
 and does not exist yet. Results are kept in the run records.
+
+Each serious finding whose covering run is a bench run has a planted fault
+in ``tests/cases/faults``, a patch that puts its failing case back into
+the RTL. The sign-off ``faults`` check applies each patch to a copy of the
+project and requires the named run to fail. The results are listed in
+Replication engine bench, section 8.
