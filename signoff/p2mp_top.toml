@@ -261,3 +261,42 @@ reason = "LIMIT_ERRORS saturates only after 65,535 walks of 2,048 reads (about 1
 module = "ring_cross"
 text   = ["if (!rst_n && withdrawn)"]
 reason = "A core reset meets a new request while the core still handles one that a ring reset withdrew only if the ring side finishes its reset and a new request frame (at least five ring_clk cycles, 50 ns) within the core's handling of the withdrawn one (about 20 clk cycles, 24 ns). That cannot happen at the specified clocks; the core_reset run sweeps 45 such cases at the bench's 2.9 ns ring clock and reaches none."
+
+# --------------------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------------------
+
+# R3, two-entry egress buffer
+[[fault]]
+patch = "tests/cases/faults/r3_backpressure_skid_buffer.patch"
+fails = "bench:run/test=backpressure"
+
+# R4, core busy without the table clear
+[[fault]]
+patch = "tests/cases/faults/r4_core_reset_busy_ignored.patch"
+fails = "bench:run/test=core_reset"
+
+# S1, own frame ahead of the delay line
+[[fault]]
+patch = "tests/cases/faults/s1_ring_no_delay_line_wait.patch"
+fails = "bench:run/test=ring"
+
+# S2, outstanding request overwritten
+[[fault]]
+patch = "tests/cases/faults/s2_ring_overwrite_outstanding.patch"
+fails = "bench:run/test=ring"
+
+# S3, no idle guard after a ring reset
+[[fault]]
+patch = "tests/cases/faults/s3_ring_reset_no_idle_guard.patch"
+fails = "bench:run/test=ring_reset"
+
+# S5, core reset without the stretch, a listed miss
+[[fault]]
+patch = "tests/cases/faults/s5_core_reset_no_stretch.patch"
+fails = "bench:run/test=core_reset"
+
+# S5, one-cycle core reset
+[[fault]]
+patch = "tests/cases/faults/s5_core_reset_one_cycle.patch"
+fails = "bench:run/test=core_reset"
