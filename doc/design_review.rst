@@ -211,3 +211,73 @@ in ``tests/cases/faults``, a patch that puts its failing case back into
 the RTL. The sign-off ``faults`` check applies each patch to a copy of the
 project and requires the named run to fail. The results are listed in
 Replication engine bench, section 9.
+
+2 Closure of the base revision
+==============================
+
+A reading of the base revision at the frozen outlines (commit 73a8057)
+found the six points below still open. Each is closed by the run or record
+named in the last column. Run numbers are those of ``runs/runs.rst``.
+
+.. list-table:: Closure findings of the base revision
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Two walker mutants survived: the register value returned on a write
+       response (``walker_cfg.sv:195``) and a tree taken during the table
+       clear (``walk_loop.sv:105``). Neither is visible at the top's ports,
+       because every partition clears at once and no write response carries
+       data there.
+     - moderate
+     - The specification states that a write response carries data 0 and
+       that the walker takes no tree and sends no copy while its table is
+       cleared. A walker testbench (``tb/walker_tb.sv``, run ``ports``)
+       checks both rules on the walker's ports with ``tb/walker_checks.sv``.
+       A checker bound into the top testbench's walker was tried first, and
+       the design check refused it as a bench that reaches inside the design.
+     - walker bench ``ports``; mutants of ``repl_walker``
+   * - C2
+     - The ``faults`` check had no planted fault to judge, so nothing showed
+       that the bench fails on the review's failing cases.
+     - moderate
+     - Each serious finding with a bench run as its cover (R1 to R4, S1 to
+       S5) has a ``[[fault]]`` whose patch puts the failing case back into
+       the RTL and must fail that run.
+     - faults of ``repl_walker`` and ``p2mp_top``
+   * - C3
+     - Coverage left walker branches at 97.9%, top lines at 98.9% and top
+       branches at 97.2%.
+     - minor
+     - The saturate run and a sweep of core resets across a withdrawn table
+       read were added. The five points that no run can reach within the
+       specified clocks are excluded, each with its reason in the level's
+       configuration (``tb/README.rst``, section 8).
+     - coverage of every level
+   * - C4
+     - The clock-arrival script measured ``clk`` only, so the arrival of
+       ``ring_clk`` at the top's registers was not recorded.
+     - minor
+     - The script measures every clock of the top. ``ring_clk`` reaches its
+       378 registers between 113.9 and 118.1 ps at SS and between 64.5 and
+       70.2 ps at FF.
+     - ``runs/flat-timing.rst``, section 4
+   * - C5
+     - The plan and the README gave the 107,000-cell estimate as the size.
+     - minor
+     - The plan gives the synthesized and placed counts of every level
+       beside the estimate, and the cause of the difference.
+     - ``doc/plan.rst``, section 1
+   * - C6
+     - The thinnest hold (+2.9 ps at FF, inside the slice) had no path class
+       on record.
+     - minor
+     - The path is a scan shift path from ``stage2_desc[52]`` to the SI pin
+       of ``u_queue.g_entry[3].word[51]``. The repair margin of 10 ps that
+       holds it is kept for the ECO.
+     - ``runs/outline-freeze.rst``, section 6
