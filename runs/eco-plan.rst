@@ -100,9 +100,15 @@ every base cell held, and legalizes them with every base cell locked.
 Dead gates are swept, and only the nets whose pins changed are rerouted.
 
 The new flip-flop ``u_error_log.unprotected_drop`` takes the ungated leaf
-``clknet_leaf_8_clk`` of its nearest neighbour on ungated ``clk`` and goes
-into the chain between ``u_walker_cfg.staging_low[2]`` and
-``staging_low[16]``, so that chain grows by one.
+``clknet_leaf_8_clk`` of its nearest neighbour on ungated ``clk``. It goes
+into the nearest link of a shortest chain, so that the walker's chains stay
+within one flop of each other and the longest keeps the shift time. The
+base chains hold 278, 279, 279 and 279 flops, and the flop goes into chain
+0 between ``u_walk_loop.walk_sublsp[0]`` and ``walk_sublsp[3]``, which
+gives four chains of 279. The first build put it into chain 2 beside
+``u_walker_cfg.staging_low[2]``, which gave 280 against 278 and failed the
+balance target of the layout-target check. The stage writes the ECO's chain
+table (``scan_chains.rpt``) for the scan shift simulation.
 
 .. table:: ECO figures of the layout stage
 
