@@ -25,6 +25,10 @@ package p2mp_model_pkg;
   localparam int FIELD_LAST   = 78;
   localparam int FIELD_COPY   = 79;
 
+  // Revision under test, set by the bench before the first walk. The ECO
+  // revision drops the copy of a failed node without a bypass pointer.
+  bit eco_revision;
+
   // ==========================================================================
   // Tables
   // ==========================================================================
@@ -255,9 +259,11 @@ package p2mp_model_pkg;
   // Walk
   // ==========================================================================
 
+  // Slots are the node reads behind one descriptor, dropped reads before it
+  // included, so the field holds a looping list of bypassed drops.
   typedef struct packed {
     bit [79:0] desc;
-    bit [1:0]  slots;
+    bit [12:0] slots;
     bit        bypass;
   } copy_t;
 
@@ -270,6 +276,7 @@ package p2mp_model_pkg;
     bit        limit;
     bit [10:0] limit_node;
     bit [15:0] sublsp;
+    int        drops;
 
     function void note_read(bit [10:0] pointer, bit [63:0] word);
       reads++;
@@ -300,21 +307,24 @@ package p2mp_model_pkg;
     bit [63:0]  list_word;
     bit [63:0]  bypass_word;
     bit         effective_last;
+    bit         drop;
     int         count;
+    int         dropped_reads;
 
     result        = new();
     result.sublsp = sublsp;
 
     if (!hit) begin
       copy.desc   = release_notice(handle);
-      copy.slots  = 2'd1;
+      copy.slots  = 13'd1;
       copy.bypass = 1'b0;
       result.copies.push_back(copy);
       return result;
     end
 
-    pointer = root;
-    count   = 0;
+    pointer       = root;
+    count         = 0;
+    dropped_reads = 0;
     forever begin
       list_word = node[pointer];
       result.note_read(pointer, list_word);
@@ -330,15 +340,31 @@ package p2mp_model_pkg;
         bypass_pointer = list_word[47:37];
         bypass_word    = node[bypass_pointer];
         result.note_read(bypass_pointer, bypass_word);
+        drop        = eco_revision && fail_map[bypass_word[5:0]] && !bypass_word[49];
         copy.desc   = make_copy(handle, bypass_word[5:0], list_word[25:6], bypass_word[25:6], effective_last);
-        copy.slots  = 2'd2;
+        copy.slots  = 13'(dropped_reads + 2);
         copy.bypass = 1'b1;
       end else begin
+        drop        = eco_revision && fail_map[list_word[5:0]];
         copy.desc   = make_copy(handle, list_word[5:0], list_word[25:6], 20'h0, effective_last);
-        copy.slots  = 2'd1;
+        copy.slots  = 13'(dropped_reads + 1);
         copy.bypass = 1'b0;
       end
-      result.copies.push_back(copy);
+
+      // Dropped copy, replaced by a release notice when it would end the packet
+      if (drop) begin
+        result.drops++;
+        if (effective_last) begin
+          copy.desc   = release_notice(handle);
+          copy.bypass = 1'b0;
+        end
+      end
+      if (drop && !effective_last) begin
+        dropped_reads = int'(copy.slots);
+      end else begin
+        result.copies.push_back(copy);
+        dropped_reads = 0;
+      end
 
       if (effective_last)
         break;
@@ -356,9 +382,12 @@ package p2mp_model_pkg;
   bit [15:0] walker_parity_errors;
   bit [15:0] walker_limit_errors;
   bit [31:0] walker_first_error;
+  bit        walker_unprotected_drop;
   int        error_events [SOURCES];
+  longint    dropped_copies;
 
-  function automatic void clear_registers();
+  // A reset clears STATUS too, a register write only the error registers
+  function automatic void clear_registers(bit with_status = 1'b1);
     for (int s = 0; s < SLICES; s++) begin
       slice_parity_errors[s] = '0;
       slice_first_error[s]   = '0;
@@ -366,6 +395,8 @@ package p2mp_model_pkg;
     walker_parity_errors = '0;
     walker_limit_errors  = '0;
     walker_first_error   = '0;
+    if (with_status)
+      walker_unprotected_drop = 1'b0;
   endfunction
 
   function automatic bit [15:0] saturating_add(bit [15:0] count, int amount);
@@ -395,6 +426,9 @@ package p2mp_model_pkg;
 
   // Walk errors in read order, parity of each read before the limit of the walk
   function automatic void note_walk_errors(walk_result result);
+    if (result.drops > 0)
+      walker_unprotected_drop = 1'b1;
+    dropped_copies += result.drops;
     if (result.parity_errors > 0) begin
       walker_parity_errors = saturating_add(walker_parity_errors, result.parity_errors);
       if (!walker_first_error[31])
