@@ -23,6 +23,7 @@ module p2mp_tb;
   real   period_ns;
   real   ring_period_ns;
   string test_name;
+  string revision_name;
   bit    random_nodes;
 
   logic         clk;
@@ -103,6 +104,9 @@ module p2mp_tb;
     if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
       ring_period_ns = test_name == "ring" || test_name == "ring_reset" ? 10.0 : 2.9;
     random_nodes   = test_name != "ring" && test_name != "limit";
+    if (!$value$plusargs("revision=%s", revision_name))
+      revision_name = "base";
+    eco_revision = revision_name == "eco";
   end
 
   initial begin
@@ -309,7 +313,7 @@ module p2mp_tb;
       reg_expect(s, 0, {16'h0, slice_parity_errors[s]}, "PARITY_ERRORS");
       reg_expect(s, 1, slice_first_error[s], "FIRST_ERROR");
     end
-    reg_expect(WALKER, 0, 32'h0, "STATUS");
+    reg_expect(WALKER, 0, {31'h0, walker_unprotected_drop}, "STATUS");
     reg_expect(WALKER, 1, {16'h0, walker_parity_errors}, "PARITY_ERRORS");
     reg_expect(WALKER, 2, {16'h0, walker_limit_errors}, "LIMIT_ERRORS");
     reg_expect(WALKER, 3, walker_first_error, "FIRST_ERROR");
@@ -323,7 +327,7 @@ module p2mp_tb;
     reg_write(WALKER, 1, 32'h1);
     reg_write(WALKER, 2, 32'h0);
     reg_write(WALKER, 3, 32'h8000_0000);
-    clear_registers();
+    clear_registers(1'b0);
   endtask
 
   // Register write that clears one register, in the model as well
@@ -339,12 +343,15 @@ module p2mp_tb;
       walker_limit_errors = '0;
     if (target == WALKER && index == 3)
       walker_first_error = '0;
+    if (target == WALKER && index == 0 && value[0])
+      walker_unprotected_drop = 1'b0;
   endtask
 
   function automatic bit [31:0] model_register(int target, int index);
     if (target < SLICES)
       return index == 0 ? {16'h0, slice_parity_errors[target]} : slice_first_error[target];
     case (index)
+      0:       return {31'h0, walker_unprotected_drop};
       1:       return {16'h0, walker_parity_errors};
       2:       return {16'h0, walker_limit_errors};
       3:       return walker_first_error;
@@ -973,7 +980,7 @@ module p2mp_tb;
     longint     root_edge;
     if (last_done_walk == null)
       return 1'b0;
-    root_edge = last_done_visible - 2 - (last_done_walk.copies[0].bypass ? 1 : 0);
+    root_edge = last_done_visible - 1 - longint'(last_done_walk.copies[0].slots);
     expected  = walk(last_done_look.hit, last_done_look.root, last_done_look.sublsp, last_done_handle,
                      map_value[map_index_at(root_edge - 2)]);
     if (expected.copies.size() != last_done_walk.copies.size())
@@ -1277,8 +1284,12 @@ module p2mp_tb;
         if (step != 0)
           node_read_check(step == 1 ? pointers[100] : other);
         drain(2000);
-        lost = int'(last_done_span) - last_done_copies;
-        check(last_done_copies == pointers.size(), $sformatf("pause list gave %0d copies", last_done_copies));
+        // Dropped nodes of the ECO revision take their read slots too
+        lost = int'(last_done_span) - 1;
+        for (int i = 1; i < last_done_walk.copies.size(); i++)
+          lost -= int'(last_done_walk.copies[i].slots);
+        check(last_done_walk.reads == pointers.size() && last_done_copies == last_done_walk.copies.size(),
+              $sformatf("pause list gave %0d copies of %0d reads", last_done_copies, last_done_walk.reads));
         check(lost == expected[step], $sformatf("walk pause of %0d cycles at step %0d, expected %0d",
                                                 lost, step, expected[step]));
         $display("walk pause: %0d cycles lost at step %0d", lost, step);
@@ -1621,6 +1632,272 @@ module p2mp_tb;
   endtask
 
   // ==========================================================================
+  // Runs of unprotected drops (ECO revision)
+  // ==========================================================================
+
+  // Tree as add_tree gives it, with the has_bypass flag of each bypass node set
+  task automatic add_flagged_tree(int links[$], int bypass_links[$], bit bypass_flags[$], output bit [10:0] root);
+    bit [10:0] pointer;
+    bit [10:0] bypass_pointer;
+    bit [63:0] word;
+    add_tree(links, bypass_links, root);
+    pointer = root;
+    foreach (links[i]) begin
+      if (bypass_links[i] >= 0) begin
+        bypass_pointer = node[pointer][47:37];
+        word           = node[bypass_pointer];
+        word[49]       = bypass_flags[i];
+        node_write_ok(bypass_pointer, with_parity(word));
+      end
+      pointer = node[pointer][36:26];
+    end
+  endtask
+
+  // Node word with bad parity, a spare bit flipped
+  task automatic spoil_parity(bit [10:0] pointer);
+    bit [63:0] word;
+    word     = node[pointer];
+    word[55] = ~word[55];
+    node_write_ok(pointer, word);
+  endtask
+
+  task automatic run_drops();
+    int        links[$][$];
+    int        bypass_links[$][$];
+    bit        bypass_flags[$][$];
+    bit [10:0] roots[$];
+    bit [10:0] root;
+    bit [63:0] map;
+    reg_expect(WALKER, 0, 32'h0, "STATUS after power-up");
+    standard_tables(8, 4, 4);
+
+    // Drops at the start, middle and end, seven back to back before a
+    // healthy branch, leading drops before a bypass copy, whole trees
+    links.push_back('{5, 1, 2});                     bypass_links.push_back('{-1, -1, -1});
+    links.push_back('{1, 9, 2});                     bypass_links.push_back('{-1, -1, -1});
+    links.push_back('{1, 2, 17});                    bypass_links.push_back('{-1, -1, -1});
+    links.push_back('{33, 40, 5, 9, 17, 33, 40, 1, 2}); bypass_links.push_back('{-1, -1, -1, -1, -1, -1, -1, -1, -1});
+    links.push_back('{5, 9, 3});                     bypass_links.push_back('{-1, -1, -1});
+    links.push_back('{9, 17, 33, 4});                bypass_links.push_back('{-1, -1, -1, -1});
+    links.push_back('{5, 9, 17, 2});                 bypass_links.push_back('{-1, -1, 3, -1});
+    links.push_back('{5, 9});                        bypass_links.push_back('{-1, -1});
+    links.push_back('{40});                          bypass_links.push_back('{-1});
+    foreach (links[t])
+      bypass_flags.push_back('{0, 0, 0, 0, 0, 0, 0, 0, 0});
+
+    // Failed bypass nodes: after a middle branch, after the last branch,
+    // after a single branch, and one with its own bypass flag that is sent
+    links.push_back('{1, 5, 2});  bypass_links.push_back('{-1, 9, -1});  bypass_flags.push_back('{0, 0, 0});
+    links.push_back('{1, 5});     bypass_links.push_back('{-1, 9});      bypass_flags.push_back('{0, 0});
+    links.push_back('{5});        bypass_links.push_back('{17});         bypass_flags.push_back('{0});
+    links.push_back('{1, 5, 2});  bypass_links.push_back('{-1, 9, -1});  bypass_flags.push_back('{0, 1, 0});
+
+    // Bad parity on a dropped list node and on a dropped bypass node
+    links.push_back('{1, 33, 2}); bypass_links.push_back('{-1, -1, -1}); bypass_flags.push_back('{0, 0, 0});
+    links.push_back('{1, 5, 2});  bypass_links.push_back('{-1, 40, -1}); bypass_flags.push_back('{0, 0, 0});
+
+    // Healthy tree on slice 3, behind the drops of tree 3
+    links.push_back('{1, 2, 3, 4}); bypass_links.push_back('{-1, -1, -1, -1}); bypass_flags.push_back('{0, 0, 0, 0});
+
+    foreach (links[t]) begin
+      add_flagged_tree(links[t], bypass_links[t], bypass_flags[t], root);
+      roots.push_back(root);
+      add_context(t % 4, 20'hE0000 + 20'(t), 12'h0E0, 16'hE000 + 16'(t), root, 1'b0);
+    end
+    spoil_parity(node[roots[13]][36:26]);
+    spoil_parity(node[node[roots[14]][36:26]][47:37]);
+
+    // One packet at a time, first descriptor 8 + k cycles after acceptance
+    latency_check = 1'b1;
+    foreach (roots[t]) begin
+      send(t % 4, make_desc(20'hE0000 + 20'(t), 12'h0E0, new_handle(t % 4)));
+      drain(500);
+      wait_cycles(12);
+    end
+    latency_check = 1'b0;
+
+    // All of them back to back, with egress ready at random
+    egress_mode          = 1;
+    egress_ready_percent = 60;
+    for (int round = 0; round < 4; round++)
+      foreach (roots[t])
+        send(t % 4, make_desc(20'hE0000 + 20'(t), 12'h0E0, new_handle(t % 4)));
+    drain(5000);
+    egress_mode = 0;
+
+    // Eight trees of seven drops each on one slice, then a healthy one. A
+    // credit taken by each drop would stop the walk after six.
+    for (int i = 0; i < 8; i++)
+      send(3, make_desc(20'hE0003, 12'h0E0, new_handle(3)));
+    send(3, make_desc(20'hE000F, 12'h0E0, new_handle(3)));
+    drain(2000);
+
+    // Map changes against the root read, a middle and a leading branch
+    // turning unprotected
+    map = failed_links;
+    map[2] = 1'b1;
+    foreach (links[t]) begin
+      links[t].delete();
+      bypass_links[t].delete();
+    end
+    links[0] = '{1, 2, 3};
+    links[1] = '{2, 1, 3};
+    for (int t = 0; t < 2; t++) begin
+      add_tree(links[t], '{-1, -1, -1}, root);
+      add_context(0, 20'hE1000 + 20'(t), 12'h0E1, 16'hE100 + 16'(t), root, 1'b0);
+      for (int offset = 0; offset < 9; offset++) begin
+        snapshot_case(offset, root, 0, 20'hE1000 + 20'(t), 12'h0E1, failed_links, map);
+        check(snapshot_ok(), $sformatf("tree %0d, fail_map change at offset %0d: wrong snapshot", t, offset));
+        snapshot_case(offset, root, 0, 20'hE1000 + 20'(t), 12'h0E1, map, failed_links);
+        check(snapshot_ok(), $sformatf("tree %0d, fail_map clear at offset %0d: wrong snapshot", t, offset));
+      end
+    end
+    set_fail_map(failed_links);
+
+    // Map changes during walks under full traffic
+    traffic(150, 85);
+    while (queued() + outstanding() > 20) begin
+      wait_cycles($urandom_range(30, 1));
+      map = failed_links;
+      for (int b = 0; b < 4; b++)
+        map[$urandom_range(63)] = $urandom_range(1);
+      set_fail_map(map);
+    end
+    set_fail_map(failed_links);
+    drain(6000);
+    u_ring.idle(30);
+    check_registers();
+    status_cases();
+  endtask
+
+  // STATUS of the walker against drops, clears and a core reset
+  task automatic status_cases();
+    bit [10:0] drop_root;
+    bit [10:0] healthy_root;
+    bit [10:0] end_root;
+    bit [10:0] loop_node;
+    bit [31:0] value;
+    longint    ready_cycle;
+    longint    clear_start;
+    longint    clear_end;
+    longint    done_before;
+    int        outcomes [2];
+    clear_one(WALKER, 0, 32'h1);
+
+    add_tree('{1, 5, 2}, '{-1, -1, -1}, drop_root);
+    add_context(0, 20'hE2000, 12'h0E2, 16'hE200, drop_root, 1'b0);
+    add_tree('{1, 2, 3}, '{-1, -1, -1}, healthy_root);
+    add_context(1, 20'hE2001, 12'h0E2, 16'hE201, healthy_root, 1'b0);
+
+    // Set, write of 0, clear, no drop, set again
+    send(0, make_desc(20'hE2000, 12'h0E2, new_handle(0)));
+    drain(500);
+    reg_expect(WALKER, 0, {31'h0, walker_unprotected_drop}, "STATUS after a drop");
+    reg_write(WALKER, 0, 32'hFFFF_FFFE);
+    reg_expect(WALKER, 0, {31'h0, walker_unprotected_drop}, "STATUS after a write of 0");
+    clear_one(WALKER, 0, 32'h1);
+    reg_expect(WALKER, 0, 32'h0, "STATUS after its clear");
+    send(1, make_desc(20'hE2001, 12'h0E2, new_handle(1)));
+    drain(500);
+    reg_expect(WALKER, 0, 32'h0, "STATUS after a walk without drops");
+    send(0, make_desc(20'hE2000, 12'h0E2, new_handle(0)));
+    drain(500);
+    reg_expect(WALKER, 0, {31'h0, walker_unprotected_drop}, "STATUS set again");
+
+    // Clears while a looping list drops a node in every cycle, each clear
+    // meeting a drop; the walk is still running when the read returns
+    loop_node = 11'(alloc_node());
+    node_write_ok(loop_node, make_node(6'd9, 20'hE2002, loop_node, 11'h0, 1'b0, 1'b0));
+    add_context(2, 20'hE2002, 12'h0E2, 16'hE202, loop_node, 1'b0);
+    done_before = packets_done;
+    send(2, make_desc(20'hE2002, 12'h0E2, new_handle(2)));
+    wait_cycles(40);
+    for (int i = 0; i < 4; i++) begin
+      reg_write(WALKER, 0, 32'h1);
+      reg_read(WALKER, 0, value);
+      check(packets_done == done_before, "looping list ended before the clears were checked");
+      check(value == {31'h0, eco_revision}, $sformatf("STATUS %08h after a clear during drops", value));
+    end
+    drain(5000);
+    u_ring.idle(30);
+    check_registers();
+
+    // Clears swept across the last drop of a tree of twelve dropped nodes.
+    // STATUS must be 1 where the clear ended before the last drop, and 0
+    // where it started after the release notice.
+    add_tree('{5, 9, 17, 33, 40, 5, 9, 17, 33, 40, 5, 9}, '{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1},
+             end_root);
+    add_context(3, 20'hE2003, 12'h0E2, 16'hE203, end_root, 1'b0);
+    outcomes = '{0, 0};
+    for (int offset = 0; offset < 60; offset += 2) begin
+      clear_one(WALKER, 0, 32'h1);
+      done_before = packets_done;
+      fork
+        begin
+          wait_cycles(30);
+          send(3, make_desc(20'hE2003, 12'h0E2, new_handle(3)));
+        end
+        begin
+          wait_cycles(offset);
+          clear_start = cycle;
+          reg_write(WALKER, 0, 32'h1);
+          clear_end = cycle;
+        end
+      join
+      drain(500);
+      check(packets_done == done_before + 1, "swept packet missing");
+      reg_read(WALKER, 0, value);
+      if (eco_revision && clear_end < last_done_visible - 2)
+        check(value == 32'h1, $sformatf("STATUS 0 after a clear that ended %0d cycles before the release notice",
+                                        last_done_visible - clear_end));
+      else if (!eco_revision || clear_start > last_done_visible)
+        check(value == 32'h0, $sformatf("STATUS %08h after a clear that started after the release notice", value));
+      else
+        outcomes[value[0]]++;
+      walker_unprotected_drop = value[0];
+    end
+    $display("clears in the last cycles of the drops: %0d left STATUS 1, %0d left it 0", outcomes[1], outcomes[0]);
+    clear_one(WALKER, 0, 32'h1);
+
+    // Core reset with STATUS set and the walker idle
+    send(0, make_desc(20'hE2000, 12'h0E2, new_handle(0)));
+    drain(500);
+    reg_expect(WALKER, 0, {31'h0, walker_unprotected_drop}, "STATUS before the core reset");
+    core_reset(40.0, 64'h0, 1'b0, 0, ready_cycle);
+    forget_tables();
+    reg_expect(WALKER, 0, 32'h0, "STATUS after a core reset with the walker idle");
+    check_registers();
+  endtask
+
+  // Looping lists on one unprotected failed node, list node and bypass
+  // node, each ended by the walk-length limit with a release notice
+  task automatic limit_drop_loops();
+    bit [10:0] list_node;
+    bit [10:0] bypass_node;
+    longint    copies_before;
+    clear_error_registers();
+    clear_one(WALKER, 0, 32'h1);
+    for (int t = 0; t < 2; t++) begin
+      list_node = 11'(alloc_node());
+      if (t == 0) begin
+        node_write_ok(list_node, make_node(6'd5, 20'hA0005, list_node, 11'h0, 1'b0, 1'b0));
+      end else begin
+        bypass_node = 11'(alloc_node());
+        node_write_ok(bypass_node, make_node(6'd17, 20'hA0017, bypass_node, bypass_node, 1'b0, 1'b0));
+        node_write_ok(list_node, make_node(6'd9, 20'hA0009, list_node, bypass_node, 1'b0, 1'b1));
+      end
+      add_context(t, 20'h0100E + 20'(t), 12'h00E, 16'h0E0E + 16'(t), list_node, 1'b0);
+      copies_before = copies_seen;
+      send(t, make_desc(20'h0100E + 20'(t), 12'h00E, new_handle(t)));
+      drain(6000);
+      check(copies_seen - copies_before == 1,
+            $sformatf("looping list of a dropped node gave %0d descriptors", copies_seen - copies_before));
+    end
+    u_ring.idle(30);
+    check_registers();
+  endtask
+
+  // ==========================================================================
   // Sequence and verdict
   // ==========================================================================
 
@@ -1630,7 +1907,10 @@ module p2mp_tb;
     errors     = 0;
     #(1.0);
     power_up();
-    $display("test %s, clk %0.3f ns, ring_clk %0.3f ns", test_name, period_ns, ring_period_ns);
+    $display("test %s, revision %s, clk %0.3f ns, ring_clk %0.3f ns", test_name, revision_name, period_ns,
+             ring_period_ns);
+    if (revision_name != "base" && revision_name != "eco")
+      fail($sformatf("unknown revision %s", revision_name));
     case (test_name)
       "smoke":        run_smoke();
       "workload":     run_workload();
@@ -1643,8 +1923,11 @@ module p2mp_tb;
       "core_reset":   run_core_reset();
       "ring_reset":   run_ring_reset();
       "limit":        run_limit();
+      "drops":        run_drops();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+    if (eco_revision && test_name == "limit")
+      limit_drop_loops();
     drain(20000);
     u_ring.idle(40);
     for (int p = 0; p < SOURCES; p++) begin
@@ -1655,6 +1938,8 @@ module p2mp_tb;
     end
     $display("packets %0d, copies %0d, ring words forwarded %0d, cycles %0d",
              packets_done, copies_seen, u_ring.forwarded_words, cycle);
+    if (eco_revision)
+      $display("dropped copies %0d", dropped_copies);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -319,18 +319,19 @@ package p2mp_tb_pkg;
     current.candidate_map  = kept_map;
     current.candidate_look = kept_look;
     current.candidate_new  = kept_new;
-    slots                  = kept[0].copies[current.index].slots;
+    slots                  = int'(kept[0].copies[current.index].slots);
 
-    // First copy 8 cycles after the accepting edge, one more behind a bypassed root
+    // First copy 8 cycles after the accepting edge, one more for each read
+    // before it (a bypassed root, or dropped nodes in the ECO revision)
     if (latency_check && current.index == 0) begin
       int latency;
       int expected;
       latency  = int'(visible - current.accept_edge);
-      expected = kept[0].copies[0].bypass ? 9 : 8;
+      expected = 7 + int'(kept[0].copies[0].slots);
       if (latency != expected)
         fail($sformatf("first copy of handle %08h %0d cycles after its accepting edge, expected %0d",
                        current.handle, latency, expected));
-      if (!kept[0].copies[0].bypass && latency > latency_max)
+      if (kept[0].copies[0].slots == 1 && latency > latency_max)
         latency_max = latency;
       latency_count++;
     end
