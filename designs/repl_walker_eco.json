@@ -63,17 +63,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke",
-      "+test=workload",
-      "+test=latency",
-      "+test=burst",
-      "+test=bypass",
-      "+test=backpressure",
-      "+test=ring",
-      "+test=collide",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=limit"
+      "+test=smoke +revision=eco",
+      "+test=workload +revision=eco",
+      "+test=latency +revision=eco",
+      "+test=burst +revision=eco",
+      "+test=bypass +revision=eco",
+      "+test=backpressure +revision=eco",
+      "+test=ring +revision=eco",
+      "+test=collide +revision=eco",
+      "+test=core_reset +revision=eco",
+      "+test=ring_reset +revision=eco",
+      "+test=limit +revision=eco",
+      "+test=drops +revision=eco"
     ],
     "instance": "dut.u_walker"
   },
