@@ -64,7 +64,7 @@ output_ns = [0.0, 3.0]
 [power]
 # The workload run with its tables loaded at the signed-off ring period;
 # the bench's own workload run loads them at 2.9 ns to stay short.
-workload = "test=workload +ring_period_ns=10"
+workload = "test=workload,revision=eco +ring_period_ns=10"
 sources.VDD = [
   ["M9", 7.52, 13.6], ["M9", 7.52, 17.6], ["M9", 7.52, 21.6], ["M9", 7.52, 25.6], ["M9", 7.52, 29.6],
   ["M9", 7.52, 56.8], ["M9", 7.52, 60.8], ["M9", 7.52, 64.8], ["M9", 7.52, 68.8], ["M9", 7.52, 72.8],

@@ -75,3 +75,14 @@ reason = "The sticky status flip-flop is the one register that the ECO adds. It 
 figure = "eco_instances"
 value  = "cells_added + cells_moved"
 max    = 200
+
+# --------------------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------------------
+
+# The base revision's rule put back into the ECO copy of the RTL: the copy
+# of an unprotected failed node goes to its failed link. The bench of the
+# ECO revision must fail on it.
+[[fault]]
+patch = "tests/cases/faults/eco_base_drop_rule.patch"
+fails = "bench"
