@@ -15,7 +15,9 @@ reviewed a second time after the specification had changed it. Each finding
 below was shown with a failing case and fixed in the specification. R1 to R11
 come from the first review, S1 to S5 from the second, and S6 from the
 derivation of the buffer depths in Eukelade-P2MP replication engine
-specification, section 4.
+specification, section 4. E1 to E6 come from the review of the ECO
+design-in and the frozen walker, and bind the ECO revision (Eukelade-P2MP
+replication engine specification, section 12).
 
 The findings are listed below with their severity, fix and covering run. Run
 names are those of the testbench (Eukelade-P2MP replication engine
@@ -91,8 +93,9 @@ specification, section 13.1) or of the flow.
        carries it and the effective last flag to the copy build. The ECO
        sends a release notice in place of a dropped copy that would have
        carried last.
-     - bypass (base revision sends the copy on the failed link), and the ECO
-       revision's bench run with double failures
+     - bypass (base revision sends the copy on the failed link), and drops
+       of the ECO revision (failed bypass nodes after a middle, a last and a
+       single branch)
    * - R7
      - The core side raises the acknowledge with a read response, and a core
        reset clears both two cycles later. A ring edge inside that pulse took
@@ -200,7 +203,77 @@ specification, section 13.1) or of the flow.
      - ``MERGE_DEPTH`` and ``EGRESS_DEPTH`` are 6, which keeps one transfer
        per cycle on both loops with margin. ``TREE_DEPTH`` stays 8.
      - burst, workload
+   * - E1
+     - The walk loop counts egress credits with its own produce term, which
+       also counts an unprotected failed list node. The egress returns a
+       credit only for a descriptor that it sends, so six dropped branches
+       take the count from 6 to 0, the next healthy branch waits for ever,
+       and the queues behind the walker fill until a core reset.
+     - serious
+     - The loop's credit use is gated with the same drop term as
+       ``copy_valid``. A copy or a release notice uses a credit, a dropped
+       copy none.
+     - drops (seven drops before two healthy branches, eight such trees
+       before a healthy tree) and workload, both of the ECO revision
+   * - E2
+     - ``node_failed`` has no load in the base copy build, so synthesis
+       removes its select, and the frozen netlist keeps the per-bank failure
+       only inside ``take_bypass``, which cannot give a failure without a
+       bypass.
+     - moderate
+     - The ECO is planned from the frozen netlist. Existing failure nets are
+       tapped, the missing ones built beside them, and the cells and the path
+       from the SRAM to the copy descriptor are counted and timed before the
+       layout script is written.
+     - the walker ECO's plan and build record (taps, cells added and moved,
+       setup at SS on the copy-build endpoints)
+   * - E3
+     - A list that loops on one unprotected failed node drops all 2,048
+       reads. The last read has its own last flag at 0, so no release
+       notice is sent, although the walk ends, and the packet's handle is
+       never freed.
+     - moderate
+     - A release notice replaces every dropped copy whose effective last flag
+       is 1: the node's own flag, the kept flag of a bypassed node, or the
+       end forced by the walk-length limit.
+     - limit of the ECO revision (looping lists on a dropped list node and
+       on a dropped bypass node, one release notice each)
+   * - E4
+     - The bench infers node reads from the copy stream with a 2-bit slot
+       count. Three drops and a bypassed branch give a gap of 5, and the
+       workload would read about 0.8 reads per cycle although the walker
+       reads one node per cycle.
+     - moderate
+     - The model counts dropped reads into the slots of the next descriptor
+       of the packet, in a field wide enough for a looping list, and
+       ``walk_reads_per_cycle`` counts node reads, dropped ones included. A
+       tree with k leading drops sends its first descriptor 8 + k cycles
+       after the accepting edge, and the 11-cycle limit is measured on trees
+       whose first branch is sent.
+     - workload and latency of the ECO revision (copy stream cycle for cycle
+       against the model), drops (8 + k after 1, 2, 3 and 7 leading drops)
+   * - E5
+     - ``clock_tree`` of the frozen check is compared by cells, places and
+       sinks, so the new flip-flop fails it, and the gated leaves near the
+       copy build would miss the new flip-flop's reset and clears while the
+       walker is idle.
+     - moderate
+     - The frozen table keeps ports, pins, pin order, outline and clock tree,
+       with ``except`` naming the new flip-flop alone. The flip-flop takes a
+       leaf of ungated ``clk``, and added plus moved cells are held at 200 or
+       fewer.
+     - frozen check of both ECO configurations, and drops (STATUS read after
+       a core reset with the walker idle)
+   * - E6
+     - A drop and a ring write that clears ``unprotected_drop`` fall in one
+       cycle. If the clear wins, that drop leaves no record.
+     - moderate
+     - The drop wins and the bit stays 1, as Eukelade-P2MP replication
+       engine ports, section 8.3, states for STATUS.
+     - drops (clears during a looping list that drops a node in every cycle,
+       and 30 clears swept across the last drop of a tree)
 
-No run of the testbench or of the flow had been made when this table was
-written. The ECO revision's bench run of R6 belongs to the ECO configuration
-and does not exist yet. Results are kept in the run records.
+No run of the testbench or of the flow had been made when rows R1 to S6 were
+written. The ECO rows name runs of the ECO configurations ``repl_walker_eco``
+and ``p2mp_top_eco``, each with ``+revision=eco``. Results are kept in the
+run records and in the testbench README.

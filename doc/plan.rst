@@ -1011,24 +1011,25 @@ with ``+revision=eco``.
 
    * - Run
      - Cases
-   * - smoke, workload, latency, bypass, backpressure, ring, collide,
-       core_reset, limit
+   * - smoke, workload, latency, burst, bypass, backpressure, ring,
+       collide, core_reset, ring_reset
      - the base runs against the model of the ECO revision: drops in random
        trees, in the workload at one node read per cycle with its copy
        stream checked cycle for cycle, under back-pressure, table writes
-       against walks, core resets and the failure-map timing
+       against walks, core and ring resets and the failure-map timing
+   * - limit
+     - the base run, then looping lists on one unprotected failed list node
+       and on a list node whose bypass node is unprotected and failed, each
+       ending in one release notice at the walk-length limit
    * - drops
      - unprotected failed nodes at the start, middle and end of a list,
-       seven back to back before a healthy branch, whole trees dropped, a
-       failed bypass node without its own bypass after a middle and a last
-       branch, parity errors on dropped nodes, the 8 + k latency of leading
-       drops, a looping list on one unprotected failed node ending in a
-       release notice at the walk-length limit, failure-map changes during
-       walks with drops
-   * - status
-     - STATUS set, read, cleared, set again, a write of 0, clears lined up
-       with a stream of drops and swept across its end, STATUS after a core
-       reset with the walker idle
+       seven back to back before a healthy branch, eight such trees before a
+       healthy tree, whole trees dropped, a failed bypass node without its
+       own bypass after a middle, a last and a single branch, parity errors
+       on dropped nodes, the 8 + k latency of leading drops, failure-map
+       changes during walks with drops, and STATUS set, read, written with
+       0, cleared, set again, cleared during a stream of drops and across
+       its end, and read after a core reset with the walker idle
 
 13 Verification and sign-off
 ============================
