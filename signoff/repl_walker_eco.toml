@@ -14,6 +14,21 @@ model = ["tb/models/fakeram_256x128.sv"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+[[extra_bench]]
+top       = "walker_tb"
+files     = ["model/p2mp_model_pkg.sv", "tb/p2mp_tb_pkg.sv", "tb/walker_checks.sv", "tb/walker_tb.sv"]
+plusargs  = ["+test=ports"]
+timescale = "1ns/1ps"
+
+# --------------------------------------------------------------------------
+# Coverage
+# --------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "error_log"
+text   = ["assign limit_step = limit_sum[16] ? 16'hFFFF : limit_sum[15:0];"]
+reason = "LIMIT_ERRORS saturates only after 65,535 walks of 2,048 reads (about 134 million cycles), far beyond a bench run."
+
 # --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------
@@ -75,3 +90,14 @@ reason = "The sticky status flip-flop is the one register that the ECO adds. It 
 figure = "eco_instances"
 value  = "cells_added + cells_moved"
 max    = 200
+
+# --------------------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------------------
+
+# The base revision's rule put back into the ECO copy of the RTL: the copy
+# of an unprotected failed node goes to its failed link. The bench of the
+# ECO revision must fail on it.
+[[fault]]
+patch = "tests/cases/faults/eco_base_drop_rule.patch"
+fails = "bench"
