@@ -16,6 +16,9 @@ module p2mp_tb;
   localparam int ST_ABORT  = 2;
   localparam int ST_BAD    = 3;
 
+  // Edge that raises every ingN_ready after a core reset, counted from rst_n
+  localparam int READY_EDGE = 275;
+
   // ==========================================================================
   // Clocks, resets and ports
   // ==========================================================================
@@ -648,6 +651,7 @@ module p2mp_tb;
                             output longint ready_cycle);
     longint start;
     longint rise;
+    longint released;
     set_hold(1'b1);
     drop_queued();
     @(negedge clk);
@@ -658,6 +662,7 @@ module p2mp_tb;
     monitors_on_egress(1'b0);
     #(low_ns);
     rst_n = 1'b1;
+    released = cycle;
     @(negedge clk);
     rise = cycle;
 
@@ -673,7 +678,10 @@ module p2mp_tb;
       send(slice_for_desc, held_desc);
     end
     set_hold(1'b0);
-    wait_ready(rise, (rise > start + 16 ? rise : start + 16) + 256, 400);
+    // No port ready before the specified edge, and every port ready at it
+    wait_ready(rise, released + READY_EDGE, 400);
+    check(cycle - released == READY_EDGE,
+          $sformatf("ingress ready at edge %0d after rst_n rose, specified %0d", cycle - released, READY_EDGE));
     ready_cycle   = cycle;
     core_in_reset = 1'b0;
     monitors_on_egress(1'b1);
