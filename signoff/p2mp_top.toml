@@ -291,7 +291,7 @@ fails = "bench:run/test=ring"
 patch = "tests/cases/faults/s3_ring_reset_no_idle_guard.patch"
 fails = "bench:run/test=ring_reset"
 
-# S5, core reset without the stretch, a listed miss
+# S5, core reset without the stretch
 [[fault]]
 patch = "tests/cases/faults/s5_core_reset_no_stretch.patch"
 fails = "bench:run/test=core_reset"
