@@ -133,15 +133,14 @@ walker with BUSY until the clear has ended.
 .. table:: Release of the core reset
 
    ========================================= ======
-   Step                                      Cycles
+   Step                                      Edges
    ========================================= ======
    synchronizer release                      2
-   stretch, at most                          16
+   stretch counter, 0 to 15                  15
    reset register at the top                 1
    reset register inside the partition       1
    table clear, all banks in parallel        256
-   ``in_ready`` register of the slice        1
-   Total, against a limit of 300             277
+   Total, against a limit of 300             275
    ========================================= ======
 
 The order in which the two resets are released is free. Each domain works

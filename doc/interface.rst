@@ -406,8 +406,16 @@ walker is answered with BUSY. A request that a core reset meets while the
 core is handling it is answered with ABORTED (or with OK, if it had
 completed). The ring keeps forwarding frames through a core reset. After the
 clear, ``ingN_ready`` rises and the tables read as 0, so every lookup misses
-until the host loads the tables again. ``ingN_ready`` rises within 300
-cycles of the rising edge of ``rst_n``.
+until the host loads the tables again.
+
+Every ``ingN_ready`` is set by the 275th rising edge of ``clk`` after the
+rising edge of ``rst_n``, counting the first edge after the rise as edge 1,
+and is 0 before it, however long ``rst_n`` was low. A pulse shorter than
+one cycle meets no edge while low, so for it the count also runs from the
+falling edge of ``rst_n``. ``ingN_ready`` therefore rises within 300 cycles
+of the rising edge of ``rst_n``. A rising edge of ``rst_n`` within the
+recovery time of a ``clk`` edge may be taken one edge later, which sets
+``ingN_ready`` at edge 276.
 
 No node read is issued while the clear runs. The walker takes no tree from
 its queue until the clear has ended, and its first root read comes in the

@@ -123,23 +123,30 @@ count above the buffer depth. With the stretch, all levels are in reset
 together for at least 15 cycles, which is longer than any transfer or credit
 loop across a boundary (5 cycles at most, section 4).
 
-The ingress ports must be ready again within 300 cycles of the rising edge
-of ``rst_n`` (Eukelade-P2MP replication engine ports, section 7.3). The
-cycles are allocated as follows.
+The ingress ports are ready again at the 275th ``clk`` edge after the
+rising edge of ``rst_n``, within the limit of 300 cycles (Eukelade-P2MP
+replication engine ports, section 7.3). The edges are spent as follows.
 
-.. table:: Cycles from the release of rst_n to ingN_ready
+.. table:: Edges from the release of rst_n to ingN_ready
 
    ========================================= ======
-   Step                                      Cycles
+   Step                                      Edges
    ========================================= ======
    synchronizer release                      2
-   stretch, at most                          16
+   stretch counter, 0 to 15                  15
    reset register at the top                 1
    reset register inside the partition       1
    table clear, all banks in parallel        256
-   ``in_ready`` register of the slice        1
-   Total                                     277
+   Total                                     275
    ========================================= ======
+
+The stretch counter is held at 0 until the synchronizer releases, so the
+top's reset register is low from the first edge after ``rst_n`` falls to
+edge 18 after it rises, which is 17 cycles after a pulse shorter than one
+cycle. The slice loads its ``in_ready`` register with the end of the clear
+one row ahead, so the register adds no edge. The ``core_reset`` run of the
+testbench checks the count of 275 after each of its 83 core resets (a 60 ns
+reset, a 0.3 ns pulse and 81 pulses of 2 ns).
 
 2.3 A reset of one domain alone
 -------------------------------
@@ -1093,7 +1100,7 @@ stands. The runs are listed below with the figures they print.
    * - core_reset
      - core reset alone in mid-traffic, a pulse shorter than one cycle, a
        reset against each phase of a ring read, access in the first cycle
-       after the reset
+       after the reset, the edge at which ingress ready rises
      -
    * - ring_reset
      - ring reset alone in mid-traffic and in mid-frame, access in the first
