@@ -188,8 +188,8 @@ specification, section 13.1) or of the flow.
      - The core reset is stretched to at least 16 cycles after its
        synchronizer and drives all levels from one register, so all levels
        are in reset together for at least 15 cycles.
-     - core_reset (planted fault ``s5_core_reset_one_cycle``, and
-       ``s5_core_reset_no_stretch``, which it does not catch)
+     - core_reset (planted faults ``s5_core_reset_one_cycle`` and
+       ``s5_core_reset_no_stretch``)
    * - S6
      - With four-entry boundary buffers, a slice that bursts back-to-back
        misses reaches only 0.8 lookups per cycle, because it uses its credit
