@@ -187,24 +187,22 @@ signoff-repl_walker_eco: repl_walker_eco
 signoff-p2mp_top_eco: p2mp_top_eco-gds
 	$(SIGNOFF) run signoff/p2mp_top_eco.toml -j $(THREADS) $(RECORD) $(RELEASE) --out $(BUILD)/signoff/p2mp_top_eco-full
 
+# Every step runs even when one before it fails, and the target fails at the
+# end if any step did, so that one call gives every verdict. The goals of
+# one step are joined by '+'.
+run_all = status=0; $(foreach step,$(1),$(MAKE) $(subst +, ,$(step)) || status=1;) exit $$status
+
 signoff-base:
-	$(MAKE) signoff-lsp_slice
-	$(MAKE) signoff-repl_walker
-	$(MAKE) signoff-p2mp_top
-	$(MAKE) SCAN_STAGE=6_final scan-shift scan-shift-bad
-	$(MAKE) reset-check reset-check-bad
-	$(MAKE) flat-timing clock-skew flat-timing-bad clock-skew-bad
-	$(MAKE) check-layout check-layout-bad
+	@$(call run_all,signoff-lsp_slice signoff-repl_walker signoff-p2mp_top \
+	  SCAN_STAGE=6_final+scan-shift+scan-shift-bad reset-check+reset-check-bad \
+	  flat-timing+clock-skew+flat-timing-bad+clock-skew-bad check-layout+check-layout-bad)
 
 signoff-eco:
-	$(MAKE) signoff-repl_walker_eco
-	$(MAKE) signoff-p2mp_top_eco
-	$(MAKE) eco-scan-shift eco-reset-check eco-check-layout eco-top-unchanged eco-top-unchanged-bad
-	$(MAKE) eco-flat-timing
+	@$(call run_all,signoff-repl_walker_eco signoff-p2mp_top_eco \
+	  eco-scan-shift+eco-reset-check+eco-check-layout+eco-top-unchanged+eco-top-unchanged-bad eco-flat-timing)
 
 signoff:
-	$(MAKE) signoff-base
-	$(MAKE) signoff-eco
+	@$(call run_all,signoff-base signoff-eco)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
