@@ -507,8 +507,7 @@ stated as the sign-off reports or the project's scripts give it.
    * - Top timing
      - Sign-off times the top against the partitions' models. Flat timing
        across the hierarchy is the project's own script
-       (``runs/flat-timing.rst``), and its clock arrival figures leave out
-       ``ring_clk``.
+       (``runs/flat-timing.rst``).
    * - Test inputs
      - ``scan_en`` and ``test_mode`` are constants in both modes, so the
        switch between shift and capture is not timed. Equivalence was
@@ -519,5 +518,7 @@ stated as the sign-off reports or the project's scripts give it.
      - The activity comes from a simulation without cell delays, so glitch
        power is left out.
    * - Mutants
-     - Two walker mutants survive (29 of 30 and 19 of 20 caught), which
-       cannot be seen at the top's ports (``tb/README.rst``).
+     - Two walker mutants cannot be seen at the top's ports. The walker's
+       own bench catches both, but a release run does not count that bench,
+       so the walker's release figures are 29 of 30 and 19 of 20
+       (``tb/README.rst``, section 7).
