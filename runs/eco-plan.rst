@@ -159,10 +159,15 @@ copy build, and no hold margin. The rtl check proved 4,064 of 4,065 points
 and left ``u_copy_build.parity_error`` to 20,000 random cycles, as in the
 base.
 
-5 Not yet run
-=============
+5 Whole sign-off of the ECO revision
+====================================
 
-The function checks (bench, gatesim, coverage, mutants), power, static
-drop, DRC, LVS, flat timing across the top, the scan shift simulation with
-the longer chain and the four-state reset check were not run on the ECO
-layout. Neither was any check of the top on the ECO walker.
+The function checks, power, static drop, DRC, LVS, the scan shift
+simulation with the longer chain, the four-state reset check on the ECO
+RTL, the layout-target check and flat timing across the top were run on
+the ECO revision at commit 45044f1 (runs 16 and 21 of the walker, 17 and
+22 of the top, ``runs/release-1.0.rst``). The walker's whole run passed
+with setup +56.4 ps at SS, hold +7.6 ps at FF, 36.72 mW and a drop of
+0.31%, against +148.2 ps, +7.0 ps, 36.69 mW and 0.31% in the base. The
+frozen check of that run counted 107 cells added, none moved, 79 removed
+and 407 nets rerouted.
