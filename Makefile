@@ -245,9 +245,9 @@ views: $(VIEW_STAGES_$(REVISION))
 	    take $(BUILD)/signoff/$$name-full/parasitics/$$corner.spef $$design.$$corner.spef; \
 	  done; \
 	  case " $(PARTITIONS) " in *" $$design "*) \
-	    take $$source/$$name.lef $$design.lef; \
+	    take $$source/$$design.lef $$design.lef; \
 	    for corner in ss tt ff; do \
-	      take $$source/$${name}_$$corner.lib $${design}_$$corner.lib; \
+	      take $$source/$${design}_$$corner.lib $${design}_$$corner.lib; \
 	    done;; \
 	  esac; \
 	done
