@@ -32,6 +32,23 @@ p2mp_top,setup_slack_ns,0.163413
 p2mp_top,synth_cells,6057
 p2mp_top,timed_endpoints,13012
 p2mp_top,wire_length_um,167948
+p2mp_top_eco,bench_cycles,24865
+p2mp_top_eco,bench_first_copy_latency_cycles,8
+p2mp_top_eco,bench_slice_lookups_per_cycle,1
+p2mp_top_eco,bench_walk_reads_per_cycle,1
+p2mp_top_eco,cell_area_um2,2053.62
+p2mp_top_eco,core_area_um2,80728.9
+p2mp_top_eco,die_area_um2,80728.9
+p2mp_top_eco,excepted_endpoints,1160
+p2mp_top_eco,exceptions,24
+p2mp_top_eco,hold_slack_ns,0.009938
+p2mp_top_eco,max_delays_ns,11.176
+p2mp_top_eco,period_ns,1.176
+p2mp_top_eco,power_mw,126.712
+p2mp_top_eco,setup_slack_ns,0.163413
+p2mp_top_eco,synth_cells,6057
+p2mp_top_eco,timed_endpoints,13012
+p2mp_top_eco,wire_length_um,167948
 repl_walker,bench_cycles,24866
 repl_walker,bench_first_copy_latency_cycles,8
 repl_walker,bench_slice_lookups_per_cycle,1
@@ -48,3 +65,20 @@ repl_walker,setup_slack_ns,0.148167
 repl_walker,synth_cells,4179
 repl_walker,timed_endpoints,5917
 repl_walker,wire_length_um,96616.7
+repl_walker_eco,bench_cycles,24865
+repl_walker_eco,bench_first_copy_latency_cycles,8
+repl_walker_eco,bench_slice_lookups_per_cycle,1
+repl_walker_eco,bench_walk_reads_per_cycle,1
+repl_walker_eco,cell_area_um2,921.164
+repl_walker_eco,core_area_um2,11803.5
+repl_walker_eco,die_area_um2,11803.5
+repl_walker_eco,eco_instances,107
+repl_walker_eco,excepted_endpoints,0
+repl_walker_eco,exceptions,4
+repl_walker_eco,hold_slack_ns,0.007632
+repl_walker_eco,period_ns,1.176
+repl_walker_eco,power_mw,36.7174
+repl_walker_eco,setup_slack_ns,0.056435
+repl_walker_eco,synth_cells,4202
+repl_walker_eco,timed_endpoints,5921
+repl_walker_eco,wire_length_um,99058.4
