@@ -37,6 +37,13 @@ stage does not give.
    13   lsp_slice    ea1ca8d   sign-off      +216.7     0     +2.9   0        0      1,381   outline-freeze.rst
    14   repl_walker  ea1ca8d   sign-off      +148.2     0     +7.0   0 (4)    0      918     outline-freeze.rst
    15   p2mp_top     ea1ca8d   sign-off      +163.4     0     +9.9   0 (4)    0      2,054   outline-freeze.rst
+   16   walker ECO   45044f1   sign-off (5)  +56.4      0     +7.6   0        0      921     release-1.0.rst
+   17   top ECO      45044f1   sign-off (5)  +163.4     0     +9.9   0 (4)    0      2,054   release-1.0.rst
+   18   lsp_slice    45044f1   release       +216.7     0     +2.9   0        0      1,381   release-1.0.rst
+   19   repl_walker  45044f1   release       +148.2     0     +7.0   0 (4)    0      918     release-1.0.rst
+   20   p2mp_top     45044f1   release       +163.4     0     +9.9   0 (4)    0      2,054   release-1.0.rst
+   21   walker ECO   45044f1   release       +56.4      0     +7.6   0        0      921     release-1.0.rst
+   22   top ECO      45044f1   release       +163.4     0     +9.9   0 (4)    0      2,054   release-1.0.rst
    ==== ============ ========= ============= ========== ===== ====== ======== ====== ======= ==========================
 
 (1) No real overflow, but 15,948 tracks over the adjusted capacity on 10,285
@@ -52,6 +59,11 @@ from a sign-off run.
 (4) No gcell edge without free tracks; 12 tracks (walker) and 20,344 tracks
 (top) over the adjusted capacity.
 
-Flat timing across the hierarchy at ea1ca8d is in ``flat-timing.rst``.
+(5) Whole run with ``--record``, which wrote the ECO levels' rows of
+``signoff.csv``. "walker ECO" is ``repl_walker_eco`` and "top ECO"
+``p2mp_top_eco``.
+
+Flat timing across the hierarchy at ea1ca8d is in ``flat-timing.rst``, and
+that of both revisions at 45044f1 in ``release-1.0.rst``.
 
 The figures that ``signoff run --record`` keeps are in ``signoff.csv``.

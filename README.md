@@ -17,21 +17,24 @@ macros.
 ## Targets and results
 
 The table gives each target of the requirements against the measured
-result, with the run (see `runs/runs.rst`) and the commit of its inputs.
+result of both revisions, from the release runs of commit 45044f1 (runs 18
+to 22, see `runs/runs.rst` and `runs/release-1.0.rst`). The base and ECO
+revisions share the slice.
 
-| Item | Target | Measured | Run, commit |
+| Item | Target | Base revision | ECO revision |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) | met at every level, routed and flat | runs 13 to 15, ea1ca8d |
-| Cells, whole engine | about 107,000 (estimate) | 29,680 synthesized (4,861 a slice, 4,179 walker, 6,057 top), 50,878 as placed with buffers and tree cells, 61,740 with taps | runs 13 to 15, ea1ca8d |
-| `INGRESS_DEPTH` | 8 to 24, nearest 107,000 cells | 24 | run 6, 37ef61a |
-| Placed setup, SS | -59 ps or better | walker +124, slice +219, top +122 ps | runs 2 to 4, 98fd20c |
-| Routed setup, SS | met | slice +216.7, walker +148.2, top +163.4 ps | runs 13 to 15, ea1ca8d |
-| Routed hold, FF | met | slice +2.9, walker +7.0, top +9.9 ps | runs 13 to 15, ea1ca8d |
-| Flat timing, both modes | met | setup +148.2 ps (SS), hold +2.9 ps (FF) | `runs/flat-timing.rst`, ea1ca8d |
-| Partition utilization | 56% | slice 55.7%, walker 55.9% | runs 13, 14, ea1ca8d |
-| IR drop | 1% a partition, 2% top | slice 0.12%, walker 0.31%, top 1.86% (estimates: typical SRAM views) | runs 13 to 15, ea1ca8d |
-| First-copy latency | at most 11 cycles | 8 cycles | runs 13 to 15, ea1ca8d |
-| Walk reads, slice lookups | 1 per cycle | 1.0 and 1.0 | runs 13 to 15, ea1ca8d |
+| Clock | 850 MHz (1.176 ns) | met at every level, routed and flat | met at every level, routed and flat |
+| Cells, whole engine | about 107,000 (estimate) | 29,680 synthesized (4,861 a slice, 4,179 walker, 6,057 top), 50,878 as placed with buffers and tree cells, 61,740 with taps | walker 4,202 synthesized, 107 cells added and 79 removed in the layout |
+| `INGRESS_DEPTH` | 8 to 24, nearest 107,000 cells | 24 (run 6, 37ef61a) | 24 |
+| Placed setup, SS | -59 ps or better | walker +124, slice +219, top +122 ps (runs 2 to 4, 98fd20c) | not placed again: the ECO is made on the routed walker |
+| Routed setup, SS | met | slice +216.7, walker +148.2, top +163.4 ps | walker +56.4, top +163.4 ps |
+| Routed hold, FF | met | slice +2.9, walker +7.0, top +9.9 ps | walker +7.6, top +9.9 ps |
+| Flat timing, both modes | met | setup +148.2 ps (SS), hold +2.9 ps (FF) | setup +56.4 ps (SS), hold +2.9 ps (FF) |
+| Partition utilization | 56% | slice 55.7%, walker 55.9% | walker 56.0% |
+| IR drop | 1% a partition, 2% top | slice 0.12%, walker 0.31%, top 1.86% (estimates: typical SRAM views) | walker 0.31%, top 1.86% |
+| First-copy latency | at most 11 cycles | 8 cycles | 8 cycles on trees whose first branch is sent, 8 + k after k leading drops |
+| Walk reads, slice lookups | 1 per cycle | 1.0 and 1.0 | 1.0 and 1.0, dropped reads counted |
+| Instances added or moved by the ECO | 200 at most | n/a | 107 added, 0 moved |
 
 The cell count stays far below the estimate with every unit at full size:
 the planned size is about 30,000 synthesized and 51,000 placed cells
@@ -53,25 +56,54 @@ utilization from its routed cell and tap areas (derivation in
 | `repl_walker` | 202.392 x 58.32 |
 | `p2mp_top` (die) | 308.88 x 261.36 |
 
-## Status
+## Release 1.0
 
-Every level is signed off: the whole `signoff run` of `lsp_slice`,
-`repl_walker` and `p2mp_top` ends in SIGNOFF PASS (runs 13 to 15, commit
-ea1ca8d; excerpts in `runs/outline-freeze.rst`). `make
-signoff` on a fresh clone of commit b96b15b rebuilt every level to GDS
-with identical layouts and repeated every verdict (81 minutes at 8 threads,
-`runs/outline-freeze.rst`, section 5). Flat timing and clock
-arrival across the hierarchy, the scan shift simulation on the final
-netlists, the four-state reset check and the layout-target check ran at
-ea1ca8d and pass. `signoff/pending` is empty. Known weak points: hold at FF
-is thin in the slice (+2.9 ps), two walker mutants that cannot be seen at
-the top's ports are caught only by the walker's own bench, which a release
-run does not count (`tb/README.rst`), and power and drop rest on
-typical-only SRAM views. The functional ECO (`doc/plan.rst`, section 12)
-is not made yet. In the ECO revision a tree whose first k node reads are
-dropped sends its first copy 8 + k cycles after its descriptor, because
-each dropped node still takes its read; the 11-cycle latency target is
-measured on trees whose first branch is sent.
+Release 1.0 is commit 45044f1. `make signoff` on a fresh clone of that
+commit rebuilt both revisions from committed files and ran the whole
+`signoff run --release` of every level and every own check, with its
+report excerpts, figures and view manifests in `runs/release-1.0.rst`. The
+verdicts are listed below.
+
+| Level | Revision | Verdict | Run |
+|---|---|---|---|
+| `lsp_slice` | both | SIGNOFF PASS | 18 |
+| `repl_walker` | base | SIGNOFF PASS | 19 |
+| `p2mp_top` | base | SIGNOFF PASS | 20 |
+| `repl_walker_eco` | ECO | SIGNOFF PASS | 21 |
+| `p2mp_top_eco` | ECO | SIGNOFF FAIL at the release on the frozen item alone, SIGNOFF OPEN on it in run 17 | 22 |
+
+Every check of every level passes but one. The ECO leaves the top's layout
+exactly as the base's, and the frozen check of `p2mp_top_eco` refuses a
+start equal to the final layout ("frozen.start is the final layout
+itself"). That item is open in `signoff/pending` with a reason that starts
+with 'tool:', and `make eco-top-unchanged` compares the two DEF files byte
+for byte in its place. A release run admits no open item, so
+`p2mp_top_eco` is not signed off at the release, and release 1.0 ships the
+ECO top with that item open. The views target of 45044f1 missed the ECO
+walker's abstract, which keeps the name `repl_walker`, and the ECO views
+were made with the corrected target of commit 69ef215.
+Flat timing and clock arrival across the hierarchy, the scan shift
+simulation on the final netlists (the ECO walker's chain one flop longer),
+the four-state reset check and the layout-target check pass on both
+revisions, each with its bad input failing.
+
+Known weak points: hold at FF is thin in the slice (+2.9 ps); two walker
+mutants that cannot be seen at the top's ports are caught only by the
+walker's own bench, which a release run does not count (`tb/README.rst`);
+the bench exercises a STATUS clear that meets a drop but cannot tell at the
+ports which one wins; and power and drop rest on typical-only SRAM views.
+
+## ECO revision
+
+The ECO revision (`doc/plan.rst`, section 12) drops the copy of a node whose
+link has failed and that has no bypass pointer, moves to the sibling in the
+same cycle and sets the sticky STATUS bit `unprotected_drop` of the walker.
+Its RTL is the patch `eco/rtl.patch`, which make applies to a copy of the
+RTL, and its layout is a scripted ECO on the base walker's routed database
+(`runs/eco-plan.rst`). A tree whose first k node reads are dropped sends its
+first copy 8 + k cycles after its descriptor, because each dropped node
+still takes its read. The 11-cycle latency target is measured on trees
+whose first branch is sent.
 
 ## Repository
 
@@ -102,14 +134,14 @@ in `tools/` only. `build/` holds every result and is never committed.
 | `make test` | the test command: what CI runs (`.ci/run`) |
 | `make synth` | synthesized netlists of every level, with cell counts |
 | `make place` | every level through placement, with pictures and the layout-target check |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the own checks |
+| `make signoff` | both revisions from a clean checkout to GDS, then `signoff run` of every level and the own checks (`RELEASE=--release` for the release bars, `RECORD=--record` to renew `runs/signoff.csv`) |
 | `make views REVISION=base` | hand-off views in `build/views/base/` (`REVISION=eco` for the ECO revision): DEF, GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make views-manifest REVISION=base` | `runs/views-base.rst`, the file list of those views with sizes and SHA-256 |
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at
-every level, the walker's flow through placement with an equivalence proof
+every level of both revisions, the walker's flow through placement with an equivalence proof
 of its placed netlist against the RTL, `signoff run --early` at every level,
 the layout-target check and its bad-input run, the scan shift simulation,
-the four-state reset check, and the view manifest on a missing and an empty
+the four-state reset check on both revisions, and the view manifest on a missing and an empty
 folder, both of which must fail. A stage reruns when the content of its inputs
 changes, never on file dates.
