@@ -378,8 +378,12 @@ chains 16 to 19 is one stage longer than in the base. The ECO revision has
 its own sign-off configurations with the same limits and a target of its
 own on the instances added and moved. Its figures are given in the release
 record, among them the instances added and moved, its slack at SS and FF,
-its drop and the chain that takes the new flip-flop. ECO figures: see the
-release record.
+its drop and the chain that takes the new flip-flop. At release 1.0 (commit
+45044f1) the ECO walker added 107 cells and moved none, its setup at SS fell
+from +148.2 to +56.4 ps, its hold at FF rose from +7.0 to +7.6 ps, and its
+drop stayed at 0.31%. The new flip-flop is in walker chain 0, so every
+walker chain holds 279 flops and top chain 16 is one stage longer. The top's
+layout is the base's, byte for byte.
 
 6.2 Hand-off views
 ------------------
