@@ -114,6 +114,7 @@ whose first branch is sent.
 | `tb/` | self-checking top-level testbench, its runs and simulation models of the kit cells |
 | `constraints/` | SDC of every level in modes `func` and `shift` |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts |
+| `eco/` | the ECO revision: RTL patch, layout ECO on the routed walker, the ECO top and its own checks |
 | `tools/` | the tools of the flow, their versions and command lines (see `tools/README.rst`) |
 | `tests/` | scan shift simulation, four-state reset check, and their bad inputs in `tests/cases/` |
 | `timing/` | flat timing and clock arrival across the hierarchy |
