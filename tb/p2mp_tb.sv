@@ -880,6 +880,22 @@ module p2mp_tb;
     wait_cycles(10);
   endtask
 
+  // Random changes of up to four links while traffic drains, then the
+  // standing map again
+  task automatic map_changes_under_traffic(int packets, int longest_wait);
+    bit [63:0] map;
+    traffic(packets, 85);
+    while (queued() + outstanding() > 20) begin
+      wait_cycles($urandom_range(longest_wait, 1));
+      map = failed_links;
+      for (int b = 0; b < 4; b++)
+        map[$urandom_range(63)] = $urandom_range(1);
+      set_fail_map(map);
+    end
+    set_fail_map(failed_links);
+    drain(6000);
+  endtask
+
   task automatic run_bypass();
     int        links[$];
     int        bypass_links[$];
@@ -931,16 +947,7 @@ module p2mp_tb;
     set_fail_map(failed_links);
 
     // Map changes between and during walks under full traffic
-    traffic(300, 85);
-    while (queued() + outstanding() > 20) begin
-      wait_cycles($urandom_range(40, 1));
-      map = failed_links;
-      for (int b = 0; b < 4; b++)
-        map[$urandom_range(63)] = $urandom_range(1);
-      set_fail_map(map);
-    end
-    set_fail_map(failed_links);
-    drain(6000);
+    map_changes_under_traffic(300, 40);
 
     // Egress stalls that land on a pending bypass copy
     links = '{1, 2, 3, 4, 6, 7, 8, 5, 10, 11, 12, 9};
@@ -1874,16 +1881,7 @@ module p2mp_tb;
     set_fail_map(failed_links);
 
     // Map changes during walks under full traffic
-    traffic(150, 85);
-    while (queued() + outstanding() > 20) begin
-      wait_cycles($urandom_range(30, 1));
-      map = failed_links;
-      for (int b = 0; b < 4; b++)
-        map[$urandom_range(63)] = $urandom_range(1);
-      set_fail_map(map);
-    end
-    set_fail_map(failed_links);
-    drain(6000);
+    map_changes_under_traffic(150, 30);
     u_ring.idle(30);
     check_registers();
     status_cases();
