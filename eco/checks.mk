@@ -67,4 +67,61 @@ eco-top-unchanged-bad: p2mp_top_eco-gds
 	fi
 	@echo "eco-top-unchanged-bad: the DEF with the walker moved fails as expected"
 
-eco-own-checks: eco-check-layout eco-scan-shift eco-reset-check eco-top-unchanged eco-top-unchanged-bad
+# ----------------------------------------------------------------------------
+# STATUS clear lined up with a drop, at the walker's ports
+# ----------------------------------------------------------------------------
+
+# The walker's bench runs its drop_clear test on the ECO RTL copy: the ring
+# crossing keeps the top's bench from lining a clear up with a drop, so the
+# rule that the drop wins (doc/interface.rst section 9) is judged at the
+# walker's ports. The bad input is the same copy with the clear put ahead
+# of the drop, which the test must report.
+WALKER_TB_FILES := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv \
+                   model/p2mp_model_pkg.sv tb/p2mp_tb_pkg.sv tb/walker_checks.sv tb/walker_tb.sv
+ECO_DROP_BUILD  := $(BUILD)/eco-drop-clear
+ECO_DROP_BAD    := tests/cases/eco/clear_wins.patch
+
+# $(call eco_drop_run,DIR,RTL_DIR): file list and one run of drop_clear
+define eco_drop_run
+	$(if $(value check_sim),,$(error check_sim is not set, see tools/tools.mk))
+	@mkdir -p $(1)
+	@for file in $(patsubst $(ECO_RTL)/%,$(2)/%,$(ECO_WALKER_RTL)) $(WALKER_TB_FILES); do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	@printf '%s\n' $(patsubst $(ECO_RTL)/%,$(2)/%,$(ECO_WALKER_RTL)) $(WALKER_TB_FILES) > $(1)/files.f
+	@if $(call check_sim,$(1)/files.f,walker_tb,$(CHECK_SEED),+test=drop_clear +revision=eco) > $(1)/sim.log 2>&1; then \
+	  echo 0 > $(1)/status; \
+	else \
+	  echo $$? > $(1)/status; \
+	fi
+	@grep -E "^(drop_clear|BENCH|ERROR)" $(1)/sim.log || tail -n 20 $(1)/sim.log
+endef
+
+# A run passes when the simulator ends well and the last line is BENCH PASS.
+eco_drop_passed = [ "$$(cat $(1)/status)" = 0 ] && [ "$$(tail -n 1 $(1)/sim.log)" = "BENCH PASS" ] && \
+                  ! grep -q "BENCH FAIL" $(1)/sim.log
+
+.PHONY: eco-drop-clear eco-drop-clear-bad
+
+eco-drop-clear: $(ECO_RTL_TARGET)
+	$(call eco_drop_run,$(ECO_DROP_BUILD),$(ECO_RTL))
+	@$(call eco_drop_passed,$(ECO_DROP_BUILD)) \
+	  || { echo "eco-drop-clear: FAILED, see $(ECO_DROP_BUILD)/sim.log"; exit 1; }
+	@echo "eco-drop-clear: a drop wins over a clearing write in its cycle"
+
+eco-drop-clear-bad: $(ECO_RTL_TARGET)
+	@test -f $(ECO_DROP_BAD) || { echo "$(ECO_DROP_BAD) is missing"; exit 1; }
+	@rm -rf $(ECO_DROP_BUILD)/bad
+	@mkdir -p $(ECO_DROP_BUILD)/bad
+	@cp -r $(ECO_RTL) $(ECO_DROP_BUILD)/bad/rtl
+	@patch -p1 -d $(ECO_DROP_BUILD)/bad --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_DROP_BAD) > /dev/null \
+	  || { echo "eco-drop-clear-bad: $(ECO_DROP_BAD) does not apply to $(ECO_RTL)"; exit 1; }
+	$(call eco_drop_run,$(ECO_DROP_BUILD)/bad,$(ECO_DROP_BUILD)/bad/rtl)
+	@if $(call eco_drop_passed,$(ECO_DROP_BUILD)/bad); then \
+	  echo "eco-drop-clear-bad: the test passed a clear that wins over the drop"; exit 1; \
+	fi
+	@grep -q "^BENCH FAIL .*a clearing write in the drop's cycle won over the drop" $(ECO_DROP_BUILD)/bad/sim.log \
+	  || { echo "eco-drop-clear-bad: failed for another reason, see $(ECO_DROP_BUILD)/bad/sim.log"; exit 1; }
+	@echo "eco-drop-clear-bad: a clear that wins over the drop fails as expected"
+
+eco-own-checks: eco-check-layout eco-scan-shift eco-reset-check eco-drop-clear eco-drop-clear-bad eco-top-unchanged eco-top-unchanged-bad

@@ -15,6 +15,7 @@ module walker_tb;
 
   real          period_ns;
   string        test_name;
+  string        revision;
 
   logic         clk;
   logic         rst_n;
@@ -151,27 +152,114 @@ module walker_tb;
   endtask
 
   // ==========================================================================
-  // Sequence and verdict
+  // STATUS clear against a drop (ECO revision)
   // ==========================================================================
 
-  initial begin
+  // A tree on node D, whose link is failed and which has no bypass, and its
+  // sibling H, which is healthy and last: the ECO revision drops D's copy,
+  // which sets STATUS bit 0, and sends H's.
+  localparam bit [10:0] DROP_NODE    = 11'h010;
+  localparam bit [10:0] DROP_SIBLING = 11'h011;
+  localparam bit [5:0]  DROP_LINK    = 6'd9;
+  localparam bit [5:0]  KEPT_LINK    = 6'd10;
+  localparam bit [19:0] KEPT_LABEL   = 20'h6E6E6;
+  localparam int        DROP_SPAN    = 24;
+  localparam int        DROP_LEAD    = 8;
+
+  // One trial: STATUS cleared and read as 0 with the walker idle, then the
+  // tree pushed after DROP_LEAD cycles and one request to STATUS after OFFSET
+  // cycles: a read (CLEAR 0) or a write of 1 (CLEAR 1). OUTCOME is the read's data bit 0,
+  // or bit 0 read back after the walk for a write.
+  task automatic drop_trial(bit clear, int offset, bit [31:0] handle, output bit outcome);
+    bit [31:0] answer;
+    int        sent;
+    request(1'b1, 14'd0, 32'h1, answer);
+    register_expect(0, 32'h0, $sformatf("STATUS before the trial at offset %0d", offset));
+    sent = copies.size();
+    fork
+      begin
+        repeat (DROP_LEAD) @(negedge clk);
+        push_tree(1'b1, DROP_NODE, 16'h0E60, handle);
+      end
+      begin
+        repeat (offset) @(negedge clk);
+        request(clear, 14'd0, clear ? 32'h1 : 32'h0, answer);
+      end
+    join
+    wait_copies(sent + 1);
+    if (copies.size() > sent)
+      check(copies[sent] == make_copy(handle, KEPT_LINK, KEPT_LABEL, 20'h0, 1'b1),
+            $sformatf("copy %020h of the trial at offset %0d, expected only the sibling's", copies[sent], offset));
+    repeat (4) @(negedge clk);
+    if (clear)
+      request(1'b0, 14'd0, 32'h0, answer);
+    outcome = answer[0];
+  endtask
+
+  // A read returns the value that STATUS holds in the cycle in which a write
+  // of the same request would act, so the first offset at which a read
+  // returns 1 is the cycle after the drop. A write at the offset before it
+  // meets the drop in one cycle, and the drop must win (doc/interface.rst
+  // sections 8.3 and 9): a write leaves STATUS at 0 only from the offset at
+  // which a read first returns 1.
+  task automatic drop_clear();
+    bit        read_one[DROP_SPAN];
+    bit        clear_one[DROP_SPAN];
+    int        first_read_one;
+    int        first_clear_zero;
+    bit [31:0] answer;
+
+    node_write(DROP_NODE, make_node(DROP_LINK, 20'hD40D4, DROP_SIBLING, 11'h0, 1'b0, 1'b0));
+    node_write(DROP_SIBLING, make_node(KEPT_LINK, KEPT_LABEL, 11'h0, 11'h0, 1'b1, 1'b0));
+    fail_map = 64'h1 << DROP_LINK;
+    repeat (4) @(negedge clk);
+
+    for (int offset = 0; offset < DROP_SPAN; offset++) begin
+      drop_trial(1'b0, offset, 32'hD0C0_0000 + 32'(offset), read_one[offset]);
+      drop_trial(1'b1, offset, 32'hD0C1_0000 + 32'(offset), clear_one[offset]);
+    end
+
+    first_read_one   = DROP_SPAN;
+    first_clear_zero = DROP_SPAN;
+    for (int offset = DROP_SPAN - 1; offset >= 0; offset--) begin
+      if (read_one[offset])
+        first_read_one = offset;
+      if (!clear_one[offset])
+        first_clear_zero = offset;
+    end
+    $display("drop_clear: a read of STATUS returns 1 from offset %0d, a clearing write leaves 0 from offset %0d",
+             first_read_one, first_clear_zero);
+    for (int offset = 0; offset < DROP_SPAN; offset++) begin
+      check(read_one[offset] == (offset >= first_read_one),
+            $sformatf("STATUS read at offset %0d returns %0d out of order", offset, read_one[offset]));
+      check(clear_one[offset] == (offset < first_clear_zero),
+            $sformatf("STATUS after a clear at offset %0d is %0d out of order", offset, clear_one[offset]));
+    end
+    check(first_read_one > 0 && first_read_one < DROP_SPAN,
+          $sformatf("the drop lies outside the %0d offsets tried", DROP_SPAN));
+    if (first_clear_zero == first_read_one - 1)
+      fail("a clearing write in the drop's cycle won over the drop");
+    else
+      check(first_clear_zero == first_read_one,
+            $sformatf("a clearing write leaves 0 from offset %0d, the drop is seen from offset %0d",
+                      first_clear_zero, first_read_one));
+
+    // A write with bit 0 at 0 leaves the bit set
+    push_tree(1'b1, DROP_NODE, 16'h0E60, 32'hD0C2_0000);
+    wait_copies(2 * DROP_SPAN + 1);
+    repeat (4) @(negedge clk);
+    request(1'b1, 14'd0, 32'hFFFF_FFFE, answer);
+    register_expect(0, 32'h1, "STATUS after a write with bit 0 at 0");
+    request(1'b1, 14'd0, 32'h1, answer);
+    register_expect(0, 32'h0, "STATUS after its clear");
+  endtask
+
+  // Rules of the base revision's ports: a tree during the table clear, a
+  // node parity error and the answers to writes
+  task automatic ports();
     bit [63:0] word;
     bit [79:0] expected;
     int        clear_left;
-
-    errors        = 0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "ports";
-    if (test_name != "ports")
-      fail($sformatf("unknown test %s", test_name));
-    rst_n         = 1'b1;
-    tree_valid    = 1'b0;
-    tree_data     = '0;
-    fail_map      = '0;
-    cfg_req_valid = 1'b0;
-    cfg_req_write = 1'b0;
-    cfg_req_addr  = '0;
-    cfg_req_data  = '0;
 
     // Reset, then a miss pushed while the table clear runs
     repeat (3) @(negedge clk);
@@ -213,6 +301,47 @@ module walker_tb;
     end
     register_expect(1, 32'h0, "PARITY_ERRORS after its clear");
     register_expect(3, 32'h0, "FIRST_ERROR after its clear");
+  endtask
+
+  // ==========================================================================
+  // Sequence and verdict
+  // ==========================================================================
+
+  initial begin
+    errors        = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "ports";
+    if (!$value$plusargs("revision=%s", revision))
+      revision = "base";
+    if (test_name != "ports" && test_name != "drop_clear")
+      fail($sformatf("unknown test %s", test_name));
+    if (revision != "base" && revision != "eco")
+      fail($sformatf("unknown revision %s", revision));
+    if (test_name == "drop_clear" && revision != "eco")
+      fail("the drop_clear test needs the ECO revision (+revision=eco)");
+    rst_n         = 1'b1;
+    tree_valid    = 1'b0;
+    tree_data     = '0;
+    fail_map      = '0;
+    cfg_req_valid = 1'b0;
+    cfg_req_write = 1'b0;
+    cfg_req_addr  = '0;
+    cfg_req_data  = '0;
+
+    if (test_name == "ports")
+      ports();
+    else if (test_name == "drop_clear") begin
+      // Reset, and the table clear run to its end
+      repeat (3) @(negedge clk);
+      rst_n = 1'b0;
+      repeat (20) @(negedge clk);
+      rst_n = 1'b1;
+      repeat (4) @(negedge clk);
+      while (cfg_busy !== 1'b0)
+        @(negedge clk);
+      copies.delete();
+      drop_clear();
+    end
 
     repeat (20) @(negedge clk);
     if (errors == 0)
