@@ -273,10 +273,13 @@ specification, section 13.1) or of the flow.
      - The drop wins and the bit stays 1, as Eukelade-P2MP replication
        engine ports, section 8.3, states for STATUS.
      - drops (clears during a looping list that drops a node in every cycle,
-       and 30 clears swept across the last drop of a tree). The bench
-       exercises the case but cannot tell the winner at the ports, so a
-       design in which the clear wins would also pass (testbench README,
-       weaknesses).
+       and 30 clears swept across the last drop of a tree), which exercises
+       the case but cannot tell the winner at the top's ports; and the
+       walker bench's drop_clear run of ``repl_walker_eco``, which sweeps a
+       read and a clearing write across a drop at the walker's ports and
+       requires the drop to win. ``make eco-drop-clear`` runs it on the ECO
+       RTL, and ``make eco-drop-clear-bad`` shows it failing on a copy in
+       which the clear wins (Replication engine bench, sections 2 and 6).
 
 No run of the testbench or of the flow had been made when rows R1 to S6 were
 written. The ECO rows name runs of the ECO configurations ``repl_walker_eco``

@@ -143,6 +143,8 @@ in `tools/` only. `build/` holds every result and is never committed.
 every level of both revisions, the walker's flow through placement with an equivalence proof
 of its placed netlist against the RTL, `signoff run --early` at every level,
 the layout-target check and its bad-input run, the scan shift simulation,
-the four-state reset check on both revisions, and the view manifest on a missing and an empty
+the four-state reset check on both revisions, the walker bench's test of a STATUS clear
+lined up with a drop on the ECO RTL (`make eco-drop-clear`) and on a copy in which the clear
+wins (`make eco-drop-clear-bad`, which must fail), and the view manifest on a missing and an empty
 folder, both of which must fail. A stage reruns when the content of its inputs
 changes, never on file dates.
