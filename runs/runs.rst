@@ -44,6 +44,11 @@ stage does not give.
    20   p2mp_top     45044f1   release       +163.4     0     +9.9   0 (4)    0      2,054   release-1.0.rst
    21   walker ECO   45044f1   release       +56.4      0     +7.6   0        0      921     release-1.0.rst
    22   top ECO      45044f1   release       +163.4     0     +9.9   0 (4)    0      2,054   release-1.0.rst
+   23   lsp_slice    34c61cc   sign-off      +216.7     0     +2.9   0        0      1,381   post-release.rst
+   24   repl_walker  34c61cc   sign-off      +148.2     0     +7.0   0 (4)    0      918     post-release.rst
+   25   p2mp_top     34c61cc   sign-off      +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
+   26   walker ECO   34c61cc   sign-off      +56.4      0     +7.6   0        0      921     post-release.rst
+   27   top ECO      34c61cc   sign-off      +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
    ==== ============ ========= ============= ========== ===== ====== ======== ====== ======= ==========================
 
 (1) No real overflow, but 15,948 tracks over the adjusted capacity on 10,285
@@ -64,6 +69,7 @@ from a sign-off run.
 ``p2mp_top_eco``.
 
 Flat timing across the hierarchy at ea1ca8d is in ``flat-timing.rst``, and
-that of both revisions at 45044f1 in ``release-1.0.rst``.
+that of both revisions at 45044f1 in ``release-1.0.rst`` and at 34c61cc in
+``post-release.rst``.
 
 The figures that ``signoff run --record`` keeps are in ``signoff.csv``.

@@ -1,0 +1,143 @@
+.. ==========================================================================
+.. post-release.rst
+.. Whole sign-off of both revisions after release 1.0
+.. ==========================================================================
+
+================================
+Sign-off after release 1.0
+================================
+
+1 Changes since the release
+===========================
+
+Commit 34c61cc changes the benches and configurations of the ECO revision,
+and no RTL, constraint, flow script or layout:
+
+- e24d43d adds the walker bench's ``drop_clear`` run, which decides at the
+  walker's ports that a drop wins over a STATUS clear in its cycle (finding
+  E6), to the extra bench of ``signoff/repl_walker_eco.toml``, and adds
+  ``make eco-drop-clear`` and ``make eco-drop-clear-bad`` to ``make test``
+  and ``make signoff``.
+- 34c61cc gives ``signoff/p2mp_top_eco.toml`` the base top's five coverage
+  exclusions.
+
+2 Result
+========
+
+``make THREADS=8 signoff`` ran on a fresh clone of 34c61cc with an empty
+``build/`` and no HOME. It rebuilt both revisions from committed files, ran
+the whole sign-off of every level without the release bars, and every own
+check with its bad input, and ended with exit status 0. The verdicts are
+listed below.
+
+.. table:: Sign-off runs at commit 34c61cc (build/signoff/LEVEL-full)
+
+   ==== ==================== ========== =====================================
+   Run  Level                Revision   Verdict
+   ==== ==================== ========== =====================================
+   23   ``lsp_slice``        both       SIGNOFF PASS
+   24   ``repl_walker``      base       SIGNOFF PASS
+   25   ``p2mp_top``         base       SIGNOFF PASS
+   26   ``repl_walker_eco``  ECO        SIGNOFF PASS
+   27   ``p2mp_top_eco``     ECO        SIGNOFF OPEN (frozen, 'tool:' row)
+   ==== ==================== ========== =====================================
+
+``p2mp_top_eco`` is still not signed off. Its frozen check stops with
+"frozen.start is the final layout itself", since the ECO top's DEF is the
+base top's byte for byte (``make eco-top-unchanged`` in its place). Every
+other check of every level passed, and the record check of each run found
+its figures within 2% of ``runs/signoff.csv``.
+
+3 Figures
+=========
+
+Timing, area, power and drop are those of release 1.0
+(``runs/release-1.0.rst``, section 2): setup at SS +216.7, +148.2, +163.4,
++56.4 and +163.4 ps, hold at FF +2.9, +7.0, +9.9, +7.6 and +9.9 ps, power
+22.19, 36.69, 126.69, 36.72 and 126.71 mW, drop 0.12, 0.31, 1.86, 0.31 and
+1.86%, for the slice, walker, top, ECO walker and ECO top. The figures that
+changed are listed below.
+
+.. table:: Figures that changed since release 1.0
+
+   =========================== ======================= =======================
+   Figure                      Release 1.0             Runs 23 to 27
+   =========================== ======================= =======================
+   ECO top, lines covered      752 of 760, 98.9%       748 of 752, 99.5%
+   ECO top, branches covered   323 of 332, 97.3%       321 of 325, 98.8%
+   =========================== ======================= =======================
+
+The ECO top's four uncovered lines lie in ``ring_cross.sv`` (lines 115, 116,
+123 and 124). Its four uncovered branches are the two arms of those lines
+in ``ring_cross.sv`` (115 and 123), the else arm of ``if (!ev_req_sync)``
+in ``ring_port.sv`` (line 362), and the PARITY_ERRORS saturation in
+``error_log.sv`` (line 47), which in the base only the top's ``saturate``
+run reaches. Run 26 caught 30 of 30 mutants over all modules and 19 of 20 in
+control logic (the survivor is the lost reset of ``list_count``, tb/README
+section 10), as run 16 did; the ``drop_clear`` run caught no mutant that
+the other runs missed.
+
+4 Own checks
+============
+
+The own checks of both revisions gave the results of release 1.0
+(``runs/release-1.0.rst``, section 4), with the same flat timing: func SS
+setup +148.2 ps (base) and +56.4 ps (ECO), func FF hold +2.9 ps in both.
+The ECO revision's new checks gave these lines:
+
+::
+
+    drop_clear: a read of STATUS returns 1 from offset 10, a clearing write leaves 0 from offset 10
+    BENCH PASS
+    eco-drop-clear: a drop wins over a clearing write in its cycle
+    drop_clear: a read of STATUS returns 1 from offset 10, a clearing write leaves 0 from offset 9
+    ERROR 3660: a clearing write in the drop's cycle won over the drop
+    BENCH FAIL 1 errors, first: a clearing write in the drop's cycle won over the drop
+    eco-drop-clear-bad: a clear that wins over the drop fails as expected
+
+5 Report excerpts
+=================
+
+The lines below are taken from the console output of runs 23 to 27.
+
+::
+
+    signoff 1.6d: lsp_slice (block, asap7); logs in build/signoff/lsp_slice-full
+    PASS  slack        36 of 36 items passed, 34 s
+    PASS  coverage     3 of 3 items passed, 543 s
+    PASS  mutants      2 of 2 items passed, 586 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lsp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff 1.6d: repl_walker (block, asap7); logs in build/signoff/repl_walker-full
+    PASS  slack        36 of 36 items passed, 24 s
+    PASS  faults       3 of 3 items passed, 248 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS repl_walker: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    signoff 1.6d: p2mp_top (block, asap7); logs in build/signoff/p2mp_top-full
+    PASS  slack        42 of 42 items passed, 69 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 279 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS p2mp_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+    signoff 1.6d: repl_walker_eco (block, asap7); logs in build/signoff/repl_walker_eco-full
+    PASS  slack        36 of 36 items passed, 32 s
+    PASS  frozen       6 of 6 items passed, 33 s
+    PASS  mutants      2 of 2 items passed, 671 s
+    PASS  coverage     4 of 4 items passed, 679 s
+    PASS  faults       1 of 1 items passed, 240 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS repl_walker_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+    signoff 1.6d: p2mp_top_eco (block, asap7); logs in build/signoff/p2mp_top_eco-full
+    OPEN  frozen       0 of 1 items passed, 10 s
+    PASS  slack        42 of 42 items passed, 86 s
+    PASS  coverage     8 of 8 items passed, 687 s
+    PASS  mutants      2 of 2 items passed, 946 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN p2mp_top_eco (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, faults
+
+No release run (``--release``) was made at 34c61cc, and no views were
+written again: the layouts are those of release 1.0.

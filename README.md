@@ -93,6 +93,21 @@ walker's own bench, which a release run does not count (`tb/README.rst`);
 the bench exercises a STATUS clear that meets a drop but cannot tell at the
 ports which one wins; and power and drop rest on typical-only SRAM views.
 
+## After release 1.0
+
+Commit 34c61cc adds a test and coverage exclusions to the ECO revision and
+changes no design file. The walker bench's `drop_clear` run now decides at
+the walker's ports that a drop wins over a STATUS clear in its cycle (`make
+eco-drop-clear`, with `make eco-drop-clear-bad` failing on a copy in which
+the clear wins), and the ECO top takes the base top's coverage exclusions
+(99.5% of lines and 98.8% of branches). `make signoff` on a fresh clone of
+34c61cc (runs 23 to 27, `runs/post-release.rst`) gave SIGNOFF PASS at every
+level but `p2mp_top_eco`, which ends in SIGNOFF OPEN on its pending frozen
+item alone, as before, with every own check passing and the figures of
+release 1.0. No release run was made at 34c61cc, so release 1.0 stays
+commit 45044f1. The top-level bench still cannot decide that case at the
+top's ports (`tb/README.rst`, section 6).
+
 ## ECO revision
 
 The ECO revision (`doc/plan.rst`, section 12) drops the copy of a node whose
