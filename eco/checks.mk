@@ -81,14 +81,17 @@ WALKER_TB_FILES := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/m
 ECO_DROP_BUILD  := $(BUILD)/eco-drop-clear
 ECO_DROP_BAD    := tests/cases/eco/clear_wins.patch
 
+# Walker RTL in RTL_DIR, then the bench
+eco_drop_files = $(patsubst $(ECO_RTL)/%,$(1)/%,$(ECO_WALKER_RTL)) $(WALKER_TB_FILES)
+
 # $(call eco_drop_run,DIR,RTL_DIR): file list and one run of drop_clear
 define eco_drop_run
 	$(if $(value check_sim),,$(error check_sim is not set, see tools/tools.mk))
 	@mkdir -p $(1)
-	@for file in $(patsubst $(ECO_RTL)/%,$(2)/%,$(ECO_WALKER_RTL)) $(WALKER_TB_FILES); do \
+	@for file in $(call eco_drop_files,$(2)); do \
 	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
 	done
-	@printf '%s\n' $(patsubst $(ECO_RTL)/%,$(2)/%,$(ECO_WALKER_RTL)) $(WALKER_TB_FILES) > $(1)/files.f
+	@printf '%s\n' $(call eco_drop_files,$(2)) > $(1)/files.f
 	@if $(call check_sim,$(1)/files.f,walker_tb,$(CHECK_SEED),+test=drop_clear +revision=eco) > $(1)/sim.log 2>&1; then \
 	  echo 0 > $(1)/status; \
 	else \

@@ -3,7 +3,7 @@
 # Sign-off configuration of the ECO revision of p2mp_top
 # --------------------------------------------------------------------------
 
-include = "signoff/p2mp_top.limits.toml"
+include = ["signoff/p2mp_top.limits.toml", "signoff/p2mp_top.coverage.toml"]
 design  = "designs/p2mp_top_eco.json"
 
 [[macro]]
@@ -164,33 +164,14 @@ reason = "The scan flip-flops are swapped in after the floorplan and stitched af
 # Coverage
 # --------------------------------------------------------------------------
 
-# The base top's exclusions, whose code the ECO leaves as it is. The ECO
-# top's bench has the drops run in place of the base's saturate run, so the
-# saturating adds of PARITY_ERRORS stay uncovered here and are not excluded.
-[[coverage.exclude]]
-module = "cfg_master"
-text   = ["default: state <= MASTER_IDLE;"]
-reason = "The state register holds three of its four codes, and no assignment gives the fourth, so the default arm is only a safe return to idle."
-
-[[coverage.exclude]]
-module = "ring_cross"
-text   = ["default: state <= CROSS_IDLE;"]
-reason = "The state register holds three of its four codes, and no assignment gives the fourth, so the default arm is only a safe return to idle."
-
-[[coverage.exclude]]
-module = "ring_port"
-text   = ["if (!ack_sync) begin"]
-reason = "A new request finds the acknowledge still high only if the ring side finishes a ring reset and a whole request frame (at least five ring_clk cycles) before the acknowledge of the withdrawn request falls, which takes at most four clk cycles and two ring_clk edges. That cannot happen at the specified clocks, nor at the bench's 2.9 ns ring clock."
-
+# The exclusions shared with the base top are in signoff/p2mp_top.coverage.toml.
+# The ECO top's bench has the drops run in place of the base's saturate run,
+# so the saturating adds of PARITY_ERRORS stay uncovered here and are not
+# excluded.
 [[coverage.exclude]]
 module = "error_log"
 text   = ["assign limit_step = limit_sum[16] ? 16'hFFFF : limit_sum[15:0];"]
 reason = "LIMIT_ERRORS saturates only after 65,535 walks of 2,048 reads (about 134 million cycles), far beyond a bench run."
-
-[[coverage.exclude]]
-module = "ring_cross"
-text   = ["if (!rst_n && withdrawn)"]
-reason = "A core reset meets a new request while the core still handles one that a ring reset withdrew only if the ring side finishes its reset and a new request frame (at least five ring_clk cycles, 50 ns) within the core's handling of the withdrawn one (about 20 clk cycles, 24 ns). That cannot happen at the specified clocks; the core_reset run sweeps 45 such cases at the bench's 2.9 ns ring clock and reaches none."
 
 # --------------------------------------------------------------------------
 # Partitions

@@ -141,6 +141,15 @@ module walker_tb;
     check(answer == expected, $sformatf("%s reads %08h, expected %08h", name, answer, expected));
   endtask
 
+  // Core reset for 20 cycles; the copy log starts empty at its release
+  task automatic reset_walker();
+    repeat (3) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    copies.delete();
+    rst_n = 1'b1;
+  endtask
+
   task automatic wait_copies(int count);
     int waited;
     waited = 0;
@@ -209,6 +218,12 @@ module walker_tb;
     int        first_clear_zero;
     bit [31:0] answer;
 
+    // Reset, and the table clear run to its end
+    reset_walker();
+    repeat (4) @(negedge clk);
+    while (cfg_busy !== 1'b0)
+      @(negedge clk);
+
     node_write(DROP_NODE, make_node(DROP_LINK, 20'hD40D4, DROP_SIBLING, 11'h0, 1'b0, 1'b0));
     node_write(DROP_SIBLING, make_node(KEPT_LINK, KEPT_LABEL, 11'h0, 11'h0, 1'b1, 1'b0));
     fail_map = 64'h1 << DROP_LINK;
@@ -262,11 +277,7 @@ module walker_tb;
     int        clear_left;
 
     // Reset, then a miss pushed while the table clear runs
-    repeat (3) @(negedge clk);
-    rst_n = 1'b0;
-    repeat (20) @(negedge clk);
-    copies.delete();
-    rst_n = 1'b1;
+    reset_walker();
     repeat (40) @(negedge clk);
     check(cfg_busy === 1'b1, "walker not busy 40 cycles into its clear");
     push_tree(1'b0, 11'h0, 16'h0, 32'hC1EA_0001);
@@ -330,18 +341,8 @@ module walker_tb;
 
     if (test_name == "ports")
       ports();
-    else if (test_name == "drop_clear") begin
-      // Reset, and the table clear run to its end
-      repeat (3) @(negedge clk);
-      rst_n = 1'b0;
-      repeat (20) @(negedge clk);
-      rst_n = 1'b1;
-      repeat (4) @(negedge clk);
-      while (cfg_busy !== 1'b0)
-        @(negedge clk);
-      copies.delete();
+    else if (test_name == "drop_clear")
       drop_clear();
-    end
 
     repeat (20) @(negedge clk);
     if (errors == 0)
