@@ -91,7 +91,7 @@ Known weak points: hold at FF is thin in the slice (+2.9 ps); two walker
 mutants that cannot be seen at the top's ports are caught only by the
 walker's own bench, which a release run does not count (`tb/README.rst`);
 the bench exercises a STATUS clear that meets a drop but cannot tell at the
-ports which one wins; and power and drop rest on typical-only SRAM views.
+ports which one wins (decided at the walker's ports since e24d43d, below); and power and drop rest on typical-only SRAM views.
 
 ## After release 1.0
 
@@ -100,7 +100,7 @@ changes no design file. The walker bench's `drop_clear` run now decides at
 the walker's ports that a drop wins over a STATUS clear in its cycle (`make
 eco-drop-clear`, with `make eco-drop-clear-bad` failing on a copy in which
 the clear wins), and the ECO top takes the base top's coverage exclusions
-(99.5% of lines and 98.8% of branches). `make signoff` on a fresh clone of
+(99.5% of lines and 98.8% of branches in run 27 at 34c61cc). `make signoff` on a fresh clone of
 34c61cc (runs 23 to 27, `runs/post-release.rst`) gave SIGNOFF PASS at every
 level but `p2mp_top_eco`, which ends in SIGNOFF OPEN on its pending frozen
 item alone, as before, with every own check passing and the figures of
