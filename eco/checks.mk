@@ -75,9 +75,8 @@ eco-top-unchanged-bad: p2mp_top_eco-gds
 # crossing keeps the top's bench from lining a clear up with a drop, so the
 # rule that the drop wins (doc/interface.rst section 9) is judged at the
 # walker's ports. The bad input is the same copy with the clear put ahead
-# of the drop, which the test must report.
-WALKER_TB_FILES := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv \
-                   model/p2mp_model_pkg.sv tb/p2mp_tb_pkg.sv tb/walker_checks.sv tb/walker_tb.sv
+# of the drop, which the test must report. WALKER_TB_FILES comes from
+# tests/tests.mk.
 ECO_DROP_BUILD  := $(BUILD)/eco-drop-clear
 ECO_DROP_BAD    := tests/cases/eco/clear_wins.patch
 

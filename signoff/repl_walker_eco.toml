@@ -14,13 +14,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# The walker's own bench: the base rules seen only at its ports, and a
-# STATUS clear lined up with a drop, whose outcome the top's ring crossing
-# hides from the top's bench.
+# The walker's own bench: the base rules seen only at its ports (a miss and
+# a hit pushed into the table clear), and a STATUS clear lined up with a
+# drop, whose outcome the top's ring crossing hides from the top's bench.
 [[extra_bench]]
 top       = "walker_tb"
 files     = ["model/p2mp_model_pkg.sv", "tb/p2mp_tb_pkg.sv", "tb/walker_checks.sv", "tb/walker_tb.sv"]
-plusargs  = ["+test=ports", "+test=drop_clear +revision=eco"]
+plusargs  = ["+test=ports", "+test=drop_clear +revision=eco", "+test=clear_hit +revision=eco"]
 timescale = "1ns/1ps"
 
 # --------------------------------------------------------------------------

@@ -269,6 +269,72 @@ module walker_tb;
     register_expect(0, 32'h0, "STATUS after its clear");
   endtask
 
+  // ==========================================================================
+  // A hit during the table clear (both revisions)
+  // ==========================================================================
+
+  // Node CLEAR_ROOT lies in row 255 of its bank, the last row the clear
+  // writes. It is written with a one-node list before a second reset, and a
+  // hit on it is pushed 40 cycles into the clear that follows. The walker
+  // must hold the tree until the clear ends and then walk the cleared table:
+  // the root and every later read see the zero word, whose link, label and
+  // sibling are 0 and whose last flag is 0, so the walk loops on node 0 and
+  // the walk-length limit ends it (doc/interface.rst section 5.2) with
+  // WALK_LIMIT copies of link 0 and label 0, the last of them flagged, and
+  // one limit error on node 0.
+  localparam bit [10:0] CLEAR_ROOT   = 11'h7FF;
+  localparam bit [15:0] CLEAR_SUBLSP = 16'h0C1E;
+
+  task automatic clear_hit();
+    int        clear_left;
+    int        waited;
+    int        wrong;
+    bit [79:0] expected;
+
+    // Reset, the clear run to its end, and the one-node list written
+    reset_walker();
+    repeat (4) @(negedge clk);
+    while (cfg_busy !== 1'b0)
+      @(negedge clk);
+    node_write(CLEAR_ROOT, make_node(6'd7, 20'hC1EA7, 11'h0, 11'h0, 1'b1, 1'b0));
+
+    // Second reset, and the hit pushed 40 cycles into its clear
+    reset_walker();
+    repeat (40) @(negedge clk);
+    check(cfg_busy === 1'b1, "walker not busy 40 cycles into its clear");
+    push_tree(1'b1, CLEAR_ROOT, CLEAR_SUBLSP, 32'hC1EA_0003);
+    clear_left = 0;
+    while (cfg_busy === 1'b1 && clear_left < 400) begin
+      @(negedge clk);
+      clear_left++;
+    end
+    check(clear_left > 100, $sformatf("clear ended %0d cycles after the push", clear_left));
+
+    // The walk over the cleared table
+    waited = 0;
+    while (copies.size() < p2mp_model_pkg::WALK_LIMIT && waited < 4 * p2mp_model_pkg::WALK_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (20) @(negedge clk);
+    check(copies.size() == p2mp_model_pkg::WALK_LIMIT,
+          $sformatf("%0d copies from the cleared table, expected %0d", copies.size(), p2mp_model_pkg::WALK_LIMIT));
+    wrong = 0;
+    foreach (copies[i]) begin
+      expected = make_copy(32'hC1EA_0003, 6'd0, 20'h0, 20'h0, i == p2mp_model_pkg::WALK_LIMIT - 1);
+      if (copies[i] != expected) begin
+        if (wrong == 0)
+          fail($sformatf("copy %0d is %020h, expected %020h", i, copies[i], expected));
+        wrong++;
+      end
+    end
+    $display("clear_hit: the clear ended %0d cycles after the push, then %0d copies, %0d of them wrong",
+             clear_left, copies.size(), wrong);
+    register_expect(1, 32'h0, "PARITY_ERRORS after the walk of the cleared table");
+    register_expect(2, 32'h1, "LIMIT_ERRORS after the walk of the cleared table");
+    register_expect(3, {1'b1, 3'b000, CLEAR_SUBLSP, 1'b1, 11'h0}, "FIRST_ERROR after the walk of the cleared table");
+  endtask
+
   // Rules of the base revision's ports: a tree during the table clear, a
   // node parity error and the answers to writes
   task automatic ports();
@@ -324,7 +390,7 @@ module walker_tb;
       test_name = "ports";
     if (!$value$plusargs("revision=%s", revision))
       revision = "base";
-    if (test_name != "ports" && test_name != "drop_clear")
+    if (test_name != "ports" && test_name != "drop_clear" && test_name != "clear_hit")
       fail($sformatf("unknown test %s", test_name));
     if (revision != "base" && revision != "eco")
       fail($sformatf("unknown revision %s", revision));
@@ -343,6 +409,8 @@ module walker_tb;
       ports();
     else if (test_name == "drop_clear")
       drop_clear();
+    else if (test_name == "clear_hit")
+      clear_hit();
 
     repeat (20) @(negedge clk);
     if (errors == 0)

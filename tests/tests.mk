@@ -1,11 +1,11 @@
 # ============================================================================
 # tests.mk
-# Scan shift simulation and four-state reset check
+# Scan shift simulation, four-state reset check and the walker's clear_hit
 # ============================================================================
 
 # The root Makefile includes this file after tools/tools.mk. It takes BUILD,
-# LEVELS and RTL_p2mp_top from the Makefile and PNR, PYTHON and SIM_TOOL from
-# tools.mk. The checks take seconds, so they run on every call and keep no
+# LEVELS, RTL_p2mp_top and RTL_repl_walker from the Makefile and PNR, PYTHON
+# and SIM_TOOL from tools.mk. The checks take seconds, so they run on every call and keep no
 # stamps.
 
 
@@ -168,7 +168,65 @@ reset-check-bad:
 	@echo "reset-check-bad: the unreset egr_valid fails as expected"
 
 # ============================================================================
+# A hit during the walker's table clear
+# ============================================================================
+
+# The walker bench's clear_hit test on the walker RTL: a hit pushed into the
+# table clear after a core reset waits for the clear's end and walks the
+# cleared table (tb/README.rst section 2). The test also runs in the
+# walker's sign-off configurations as an extra bench; here it is run alone
+# with its bad input, the RTL with a clear that stops one row short, which
+# the test must report.
+WALKER_TB_FILES := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv \
+                   model/p2mp_model_pkg.sv tb/p2mp_tb_pkg.sv tb/walker_checks.sv tb/walker_tb.sv
+CLEAR_HIT_BUILD := $(BUILD)/walker-clear-hit
+CLEAR_HIT_BAD   := tests/cases/walker/short_clear.patch
+
+# $(call clear_hit_run,DIR,RTL): file list and one run of clear_hit
+define clear_hit_run
+	$(if $(value check_sim),,$(error check_sim is not set, see tools/tools.mk))
+	@mkdir -p $(1)
+	@for file in $(2) $(WALKER_TB_FILES); do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	@printf '%s\n' $(2) $(WALKER_TB_FILES) > $(1)/files.f
+	@if $(call check_sim,$(1)/files.f,walker_tb,$(CHECK_SEED),+test=clear_hit) > $(1)/sim.log 2>&1; then \
+	  echo 0 > $(1)/status; \
+	else \
+	  echo $$? > $(1)/status; \
+	fi
+	@grep -E "^(clear_hit|BENCH|ERROR)" $(1)/sim.log || tail -n 20 $(1)/sim.log
+endef
+
+# A run passes when the simulator ends well and the last line is BENCH PASS.
+clear_hit_passed = [ "$$(cat $(1)/status)" = 0 ] && [ "$$(tail -n 1 $(1)/sim.log)" = "BENCH PASS" ] && \
+                   ! grep -q "BENCH FAIL" $(1)/sim.log
+
+.PHONY: walker-clear-hit walker-clear-hit-bad
+
+walker-clear-hit:
+	$(call clear_hit_run,$(CLEAR_HIT_BUILD),$(RTL_repl_walker))
+	@$(call clear_hit_passed,$(CLEAR_HIT_BUILD)) \
+	  || { echo "walker-clear-hit: FAILED, see $(CLEAR_HIT_BUILD)/sim.log"; exit 1; }
+	@echo "walker-clear-hit: a hit pushed into the table clear walks the cleared table"
+
+walker-clear-hit-bad:
+	@test -f $(CLEAR_HIT_BAD) || { echo "$(CLEAR_HIT_BAD) is missing"; exit 1; }
+	@rm -rf $(CLEAR_HIT_BUILD)/bad
+	@mkdir -p $(CLEAR_HIT_BUILD)/bad
+	@cp -r rtl $(CLEAR_HIT_BUILD)/bad/rtl
+	@patch -p1 -d $(CLEAR_HIT_BUILD)/bad --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(CLEAR_HIT_BAD) > /dev/null \
+	  || { echo "walker-clear-hit-bad: $(CLEAR_HIT_BAD) does not apply to rtl"; exit 1; }
+	$(call clear_hit_run,$(CLEAR_HIT_BUILD)/bad,$(addprefix $(CLEAR_HIT_BUILD)/bad/,$(RTL_repl_walker)))
+	@if $(call clear_hit_passed,$(CLEAR_HIT_BUILD)/bad); then \
+	  echo "walker-clear-hit-bad: the test passed a clear that stops one row short"; exit 1; \
+	fi
+	@grep -q "^BENCH FAIL .*copies from the cleared table, expected 2048" $(CLEAR_HIT_BUILD)/bad/sim.log \
+	  || { echo "walker-clear-hit-bad: failed for another reason, see $(CLEAR_HIT_BUILD)/bad/sim.log"; exit 1; }
+	@echo "walker-clear-hit-bad: a clear that stops one row short fails as expected"
+
+# ============================================================================
 # Group
 # ============================================================================
 
-own-checks: scan-shift scan-shift-bad reset-check reset-check-bad
+own-checks: scan-shift scan-shift-bad reset-check reset-check-bad walker-clear-hit walker-clear-hit-bad

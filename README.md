@@ -108,6 +108,14 @@ release 1.0. No release run was made at 34c61cc, so release 1.0 stays
 commit 45044f1. The top-level bench still cannot decide that case at the
 top's ports (`tb/README.rst`, section 6).
 
+A later commit adds the walker bench's `clear_hit` run, in both revisions:
+a hit pushed into the table clear must wait for the clear's end and walk
+the cleared table, which gives 2,048 copies and one limit error. It runs
+in the walker's sign-off configurations and as `make walker-clear-hit`,
+with `make walker-clear-hit-bad` failing on a copy of the RTL whose clear
+stops one row short, which the `ports` run passes. Its figures are in
+`runs/post-release.rst`.
+
 ## ECO revision
 
 The ECO revision (`doc/plan.rst`, section 12) drops the copy of a node whose
@@ -158,7 +166,9 @@ in `tools/` only. `build/` holds every result and is never committed.
 every level of both revisions, the walker's flow through placement with an equivalence proof
 of its placed netlist against the RTL, `signoff run --early` at every level,
 the layout-target check and its bad-input run, the scan shift simulation,
-the four-state reset check on both revisions, the walker bench's test of a STATUS clear
+the four-state reset check on both revisions, the walker bench's test of a hit pushed into
+the table clear on the walker RTL (`make walker-clear-hit`) and on a copy whose clear stops one
+row short (`make walker-clear-hit-bad`, which must fail), the walker bench's test of a STATUS clear
 lined up with a drop on the ECO RTL (`make eco-drop-clear`) and on a copy in which the clear
 wins (`make eco-drop-clear-bad`, which must fail), and the view manifest on a missing and an empty
 folder, both of which must fail. A stage reruns when the content of its inputs
