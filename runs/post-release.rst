@@ -141,3 +141,72 @@ The lines below are taken from the console output of runs 23 to 27.
 
 No release run (``--release``) was made at 34c61cc, and no views were
 written again: the layouts are those of release 1.0.
+
+6 The clear_hit run (runs 28 and 29)
+====================================
+
+Commit 40dabec adds the walker bench's ``clear_hit`` run to the extra bench
+of ``signoff/repl_walker.toml`` and ``signoff/repl_walker_eco.toml``, and
+``make walker-clear-hit`` with ``make walker-clear-hit-bad`` to ``make
+test`` and ``make signoff`` (``tb/README.rst``, section 2). It changes no
+RTL, constraint, flow script or layout. The whole sign-off of both walker
+levels was run again at 40dabec, in the build of this checkout, with
+``make THREADS=8 signoff-repl_walker`` and then ``make THREADS=8
+signoff-repl_walker_eco``, without the release bars.
+
+.. table:: Sign-off runs at commit 40dabec (build/signoff/LEVEL-full)
+
+   ==== ==================== ========== =====================================
+   Run  Level                Revision   Verdict
+   ==== ==================== ========== =====================================
+   28   ``repl_walker``      base       SIGNOFF PASS
+   29   ``repl_walker_eco``  ECO        SIGNOFF PASS
+   ==== ==================== ========== =====================================
+
+Every figure equals that of runs 24 and 26: setup at SS +148.2 and +56.4
+ps, hold at FF +7.0 and +7.6 ps, 100% of lines in both, 100% and 99.0% of
+branches, mutants 30 of 30 in both, and 20 of 20 and 19 of 20 in control
+logic (the ECO survivor is still the lost reset of ``list_count``). The
+drawn mutants did not change, and each was already caught without
+``clear_hit``, so the run adds no catch to these figures. Applied by hand
+to a copy of the RTL, a clear that stops one row short passes the walker
+bench's ``ports`` run and fails ``clear_hit`` (the top-level bench was not
+run on it). That copy is the bad input of ``make walker-clear-hit-bad``,
+whose lines are below.
+
+::
+
+    clear_hit: the clear ended 215 cycles after the push, then 2048 copies, 0 of them wrong
+    BENCH PASS
+    walker-clear-hit: a hit pushed into the table clear walks the cleared table
+    ERROR 17560: 1 copies from the cleared table, expected 2048
+    ERROR 17560: copy 0 is c0000307a9c7c1ea0003, expected 800000000000c1ea0003
+    clear_hit: the clear ended 214 cycles after the push, then 1 copies, 1 of them wrong
+    ERROR 17576: LIMIT_ERRORS after the walk of the cleared table reads 00000000, expected 00000001
+    ERROR 17584: FIRST_ERROR after the walk of the cleared table reads 00000000, expected 80c1e800
+    BENCH FAIL 4 errors, first: 1 copies from the cleared table, expected 2048
+    walker-clear-hit-bad: a clear that stops one row short fails as expected
+
+Excerpts of the console output of runs 28 and 29:
+
+::
+
+    signoff 1.6d: repl_walker (block, asap7); logs in build/signoff/repl_walker-full
+    PASS  slack        36 of 36 items passed, 27 s
+    PASS  coverage     4 of 4 items passed, 475 s
+    PASS  mutants      2 of 2 items passed, 536 s
+    PASS  faults       3 of 3 items passed, 259 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS repl_walker: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    signoff 1.6d: repl_walker_eco (block, asap7); logs in build/signoff/repl_walker_eco-full
+    PASS  slack        36 of 36 items passed, 29 s
+    PASS  frozen       6 of 6 items passed, 30 s
+    PASS  coverage     4 of 4 items passed, 519 s
+    PASS  mutants      2 of 2 items passed, 588 s
+    PASS  faults       1 of 1 items passed, 222 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS repl_walker_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The top levels were not run again: their configurations do not hold the
+walker bench, and their layouts and inputs did not change.

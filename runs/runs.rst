@@ -49,6 +49,8 @@ stage does not give.
    25   p2mp_top     34c61cc   sign-off      +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
    26   walker ECO   34c61cc   sign-off      +56.4      0     +7.6   0        0      921     post-release.rst
    27   top ECO      34c61cc   sign-off      +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
+   28   repl_walker  40dabec   sign-off      +148.2     0     +7.0   0 (4)    0      918     post-release.rst
+   29   walker ECO   40dabec   sign-off      +56.4      0     +7.6   0        0      921     post-release.rst
    ==== ============ ========= ============= ========== ===== ====== ======== ====== ======= ==========================
 
 (1) No real overflow, but 15,948 tracks over the adjusted capacity on 10,285

@@ -114,7 +114,7 @@ the cleared table, which gives 2,048 copies and one limit error. It runs
 in the walker's sign-off configurations and as `make walker-clear-hit`,
 with `make walker-clear-hit-bad` failing on a copy of the RTL whose clear
 stops one row short, which the `ports` run passes. Its figures are in
-`runs/post-release.rst`.
+`runs/post-release.rst`, section 6 (runs 28 and 29, SIGNOFF PASS at 40dabec).
 
 ## ECO revision
 
