@@ -75,39 +75,22 @@ eco-top-unchanged-bad: p2mp_top_eco-gds
 # crossing keeps the top's bench from lining a clear up with a drop, so the
 # rule that the drop wins (doc/interface.rst section 9) is judged at the
 # walker's ports. The bad input is the same copy with the clear put ahead
-# of the drop, which the test must report. WALKER_TB_FILES comes from
-# tests/tests.mk.
+# of the drop, which the test must report. WALKER_TB_FILES and the run's
+# macros come from tests/tests.mk.
 ECO_DROP_BUILD  := $(BUILD)/eco-drop-clear
 ECO_DROP_BAD    := tests/cases/eco/clear_wins.patch
 
 # Walker RTL in RTL_DIR, then the bench
 eco_drop_files = $(patsubst $(ECO_RTL)/%,$(1)/%,$(ECO_WALKER_RTL)) $(WALKER_TB_FILES)
 
-# $(call eco_drop_run,DIR,RTL_DIR): file list and one run of drop_clear
-define eco_drop_run
-	$(if $(value check_sim),,$(error check_sim is not set, see tools/tools.mk))
-	@mkdir -p $(1)
-	@for file in $(call eco_drop_files,$(2)); do \
-	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
-	done
-	@printf '%s\n' $(call eco_drop_files,$(2)) > $(1)/files.f
-	@if $(call check_sim,$(1)/files.f,walker_tb,$(CHECK_SEED),+test=drop_clear +revision=eco) > $(1)/sim.log 2>&1; then \
-	  echo 0 > $(1)/status; \
-	else \
-	  echo $$? > $(1)/status; \
-	fi
-	@grep -E "^(drop_clear|BENCH|ERROR)" $(1)/sim.log || tail -n 20 $(1)/sim.log
-endef
-
-# A run passes when the simulator ends well and the last line is BENCH PASS.
-eco_drop_passed = [ "$$(cat $(1)/status)" = 0 ] && [ "$$(tail -n 1 $(1)/sim.log)" = "BENCH PASS" ] && \
-                  ! grep -q "BENCH FAIL" $(1)/sim.log
+# $(call eco_drop_run,DIR,RTL_DIR): one run of drop_clear
+eco_drop_run = $(call walker_tb_run,$(1),$(call eco_drop_files,$(2)),+test=drop_clear +revision=eco,drop_clear)
 
 .PHONY: eco-drop-clear eco-drop-clear-bad
 
 eco-drop-clear: $(ECO_RTL_TARGET)
 	$(call eco_drop_run,$(ECO_DROP_BUILD),$(ECO_RTL))
-	@$(call eco_drop_passed,$(ECO_DROP_BUILD)) \
+	@$(call walker_tb_passed,$(ECO_DROP_BUILD)) \
 	  || { echo "eco-drop-clear: FAILED, see $(ECO_DROP_BUILD)/sim.log"; exit 1; }
 	@echo "eco-drop-clear: a drop wins over a clearing write in its cycle"
 
@@ -119,7 +102,7 @@ eco-drop-clear-bad: $(ECO_RTL_TARGET)
 	@patch -p1 -d $(ECO_DROP_BUILD)/bad --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_DROP_BAD) > /dev/null \
 	  || { echo "eco-drop-clear-bad: $(ECO_DROP_BAD) does not apply to $(ECO_RTL)"; exit 1; }
 	$(call eco_drop_run,$(ECO_DROP_BUILD)/bad,$(ECO_DROP_BUILD)/bad/rtl)
-	@if $(call eco_drop_passed,$(ECO_DROP_BUILD)/bad); then \
+	@if $(call walker_tb_passed,$(ECO_DROP_BUILD)/bad); then \
 	  echo "eco-drop-clear-bad: the test passed a clear that wins over the drop"; exit 1; \
 	fi
 	@grep -q "^BENCH FAIL .*a clearing write in the drop's cycle won over the drop" $(ECO_DROP_BUILD)/bad/sim.log \

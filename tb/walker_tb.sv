@@ -150,6 +150,30 @@ module walker_tb;
     rst_n = 1'b1;
   endtask
 
+  // Core reset, and the table clear after it run to its end
+  task automatic reset_and_clear();
+    reset_walker();
+    repeat (4) @(negedge clk);
+    while (cfg_busy !== 1'b0)
+      @(negedge clk);
+  endtask
+
+  // Core reset, and one tree pushed 40 cycles into the table clear after it;
+  // returns at the clear's end, which must come more than 100 cycles later
+  task automatic push_into_clear(bit hit, bit [10:0] root, bit [15:0] sublsp, bit [31:0] handle);
+    int clear_left;
+    reset_walker();
+    repeat (40) @(negedge clk);
+    check(cfg_busy === 1'b1, "walker not busy 40 cycles into its clear");
+    push_tree(hit, root, sublsp, handle);
+    clear_left = 0;
+    while (cfg_busy === 1'b1 && clear_left < 400) begin
+      @(negedge clk);
+      clear_left++;
+    end
+    check(clear_left > 100, $sformatf("clear ended %0d cycles after the push", clear_left));
+  endtask
+
   task automatic wait_copies(int count);
     int waited;
     waited = 0;
@@ -218,12 +242,7 @@ module walker_tb;
     int        first_clear_zero;
     bit [31:0] answer;
 
-    // Reset, and the table clear run to its end
-    reset_walker();
-    repeat (4) @(negedge clk);
-    while (cfg_busy !== 1'b0)
-      @(negedge clk);
-
+    reset_and_clear();
     node_write(DROP_NODE, make_node(DROP_LINK, 20'hD40D4, DROP_SIBLING, 11'h0, 1'b0, 1'b0));
     node_write(DROP_SIBLING, make_node(KEPT_LINK, KEPT_LABEL, 11'h0, 11'h0, 1'b1, 1'b0));
     fail_map = 64'h1 << DROP_LINK;
@@ -286,29 +305,15 @@ module walker_tb;
   localparam bit [15:0] CLEAR_SUBLSP = 16'h0C1E;
 
   task automatic clear_hit();
-    int        clear_left;
     int        waited;
     int        wrong;
     bit [79:0] expected;
 
-    // Reset, the clear run to its end, and the one-node list written
-    reset_walker();
-    repeat (4) @(negedge clk);
-    while (cfg_busy !== 1'b0)
-      @(negedge clk);
+    // The one-node list written after a whole clear, then a second reset
+    // with the hit pushed into its clear
+    reset_and_clear();
     node_write(CLEAR_ROOT, make_node(6'd7, 20'hC1EA7, 11'h0, 11'h0, 1'b1, 1'b0));
-
-    // Second reset, and the hit pushed 40 cycles into its clear
-    reset_walker();
-    repeat (40) @(negedge clk);
-    check(cfg_busy === 1'b1, "walker not busy 40 cycles into its clear");
-    push_tree(1'b1, CLEAR_ROOT, CLEAR_SUBLSP, 32'hC1EA_0003);
-    clear_left = 0;
-    while (cfg_busy === 1'b1 && clear_left < 400) begin
-      @(negedge clk);
-      clear_left++;
-    end
-    check(clear_left > 100, $sformatf("clear ended %0d cycles after the push", clear_left));
+    push_into_clear(1'b1, CLEAR_ROOT, CLEAR_SUBLSP, 32'hC1EA_0003);
 
     // The walk over the cleared table
     waited = 0;
@@ -328,8 +333,7 @@ module walker_tb;
         wrong++;
       end
     end
-    $display("clear_hit: the clear ended %0d cycles after the push, then %0d copies, %0d of them wrong",
-             clear_left, copies.size(), wrong);
+    $display("clear_hit: %0d copies after the clear, %0d of them wrong", copies.size(), wrong);
     register_expect(1, 32'h0, "PARITY_ERRORS after the walk of the cleared table");
     register_expect(2, 32'h1, "LIMIT_ERRORS after the walk of the cleared table");
     register_expect(3, {1'b1, 3'b000, CLEAR_SUBLSP, 1'b1, 11'h0}, "FIRST_ERROR after the walk of the cleared table");
@@ -340,19 +344,9 @@ module walker_tb;
   task automatic ports();
     bit [63:0] word;
     bit [79:0] expected;
-    int        clear_left;
 
-    // Reset, then a miss pushed while the table clear runs
-    reset_walker();
-    repeat (40) @(negedge clk);
-    check(cfg_busy === 1'b1, "walker not busy 40 cycles into its clear");
-    push_tree(1'b0, 11'h0, 16'h0, 32'hC1EA_0001);
-    clear_left = 0;
-    while (cfg_busy === 1'b1 && clear_left < 400) begin
-      @(negedge clk);
-      clear_left++;
-    end
-    check(clear_left > 100, $sformatf("clear ended %0d cycles after the push", clear_left));
+    // A miss pushed while the table clear runs
+    push_into_clear(1'b0, 11'h0, 16'h0, 32'hC1EA_0001);
     wait_copies(1);
     if (copies.size() > 0)
       check(copies[0] == release_notice(32'hC1EA_0001),

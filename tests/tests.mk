@@ -182,31 +182,36 @@ WALKER_TB_FILES := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/m
 CLEAR_HIT_BUILD := $(BUILD)/walker-clear-hit
 CLEAR_HIT_BAD   := tests/cases/walker/short_clear.patch
 
-# $(call clear_hit_run,DIR,RTL): file list and one run of clear_hit
-define clear_hit_run
+# $(call walker_tb_run,DIR,FILES,PLUSARGS,PREFIX): file list and one run of
+# the walker bench, whose lines that start with PREFIX, BENCH or ERROR are
+# shown. The ECO checks (eco/checks.mk) call it too.
+define walker_tb_run
 	$(if $(value check_sim),,$(error check_sim is not set, see tools/tools.mk))
 	@mkdir -p $(1)
-	@for file in $(2) $(WALKER_TB_FILES); do \
+	@for file in $(2); do \
 	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
 	done
-	@printf '%s\n' $(2) $(WALKER_TB_FILES) > $(1)/files.f
-	@if $(call check_sim,$(1)/files.f,walker_tb,$(CHECK_SEED),+test=clear_hit) > $(1)/sim.log 2>&1; then \
+	@printf '%s\n' $(2) > $(1)/files.f
+	@if $(call check_sim,$(1)/files.f,walker_tb,$(CHECK_SEED),$(3)) > $(1)/sim.log 2>&1; then \
 	  echo 0 > $(1)/status; \
 	else \
 	  echo $$? > $(1)/status; \
 	fi
-	@grep -E "^(clear_hit|BENCH|ERROR)" $(1)/sim.log || tail -n 20 $(1)/sim.log
+	@grep -E "^($(4)|BENCH|ERROR)" $(1)/sim.log || tail -n 20 $(1)/sim.log
 endef
 
 # A run passes when the simulator ends well and the last line is BENCH PASS.
-clear_hit_passed = [ "$$(cat $(1)/status)" = 0 ] && [ "$$(tail -n 1 $(1)/sim.log)" = "BENCH PASS" ] && \
+walker_tb_passed = [ "$$(cat $(1)/status)" = 0 ] && [ "$$(tail -n 1 $(1)/sim.log)" = "BENCH PASS" ] && \
                    ! grep -q "BENCH FAIL" $(1)/sim.log
+
+# $(call clear_hit_run,DIR,RTL): one run of clear_hit on the walker RTL
+clear_hit_run = $(call walker_tb_run,$(1),$(2) $(WALKER_TB_FILES),+test=clear_hit,clear_hit)
 
 .PHONY: walker-clear-hit walker-clear-hit-bad
 
 walker-clear-hit:
 	$(call clear_hit_run,$(CLEAR_HIT_BUILD),$(RTL_repl_walker))
-	@$(call clear_hit_passed,$(CLEAR_HIT_BUILD)) \
+	@$(call walker_tb_passed,$(CLEAR_HIT_BUILD)) \
 	  || { echo "walker-clear-hit: FAILED, see $(CLEAR_HIT_BUILD)/sim.log"; exit 1; }
 	@echo "walker-clear-hit: a hit pushed into the table clear walks the cleared table"
 
@@ -218,7 +223,7 @@ walker-clear-hit-bad:
 	@patch -p1 -d $(CLEAR_HIT_BUILD)/bad --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(CLEAR_HIT_BAD) > /dev/null \
 	  || { echo "walker-clear-hit-bad: $(CLEAR_HIT_BAD) does not apply to rtl"; exit 1; }
 	$(call clear_hit_run,$(CLEAR_HIT_BUILD)/bad,$(addprefix $(CLEAR_HIT_BUILD)/bad/,$(RTL_repl_walker)))
-	@if $(call clear_hit_passed,$(CLEAR_HIT_BUILD)/bad); then \
+	@if $(call walker_tb_passed,$(CLEAR_HIT_BUILD)/bad); then \
 	  echo "walker-clear-hit-bad: the test passed a clear that stops one row short"; exit 1; \
 	fi
 	@grep -q "^BENCH FAIL .*copies from the cleared table, expected 2048" $(CLEAR_HIT_BUILD)/bad/sim.log \
