@@ -171,17 +171,20 @@ drawn mutants did not change, and each was already caught without
 ``clear_hit``, so the run adds no catch to these figures. Applied by hand
 to a copy of the RTL, a clear that stops one row short passes the walker
 bench's ``ports`` run and fails ``clear_hit`` (the top-level bench was not
-run on it). That copy is the bad input of ``make walker-clear-hit-bad``,
-whose lines are below.
+run on it). That copy is the bad input of ``make walker-clear-hit-bad``.
+The lines below are those of ``make walker-clear-hit walker-clear-hit-bad``
+at the next commit, which writes the bench's reset and clear sequences and
+the make rules of its runs once each. Its ``clear_hit`` line gives the
+count of copies alone; the clear's length is printed by ``walker_checks``.
 
 ::
 
-    clear_hit: the clear ended 215 cycles after the push, then 2048 copies, 0 of them wrong
+    clear_hit: 2048 copies after the clear, 0 of them wrong
     BENCH PASS
     walker-clear-hit: a hit pushed into the table clear walks the cleared table
     ERROR 17560: 1 copies from the cleared table, expected 2048
     ERROR 17560: copy 0 is c0000307a9c7c1ea0003, expected 800000000000c1ea0003
-    clear_hit: the clear ended 214 cycles after the push, then 1 copies, 1 of them wrong
+    clear_hit: 1 copies after the clear, 1 of them wrong
     ERROR 17576: LIMIT_ERRORS after the walk of the cleared table reads 00000000, expected 00000001
     ERROR 17584: FIRST_ERROR after the walk of the cleared table reads 00000000, expected 80c1e800
     BENCH FAIL 4 errors, first: 1 copies from the cleared table, expected 2048
