@@ -213,3 +213,9 @@ Excerpts of the console output of runs 28 and 29:
 
 The top levels were not run again: their configurations do not hold the
 walker bench, and their layouts and inputs did not change.
+
+Commit 714106f then writes the bench's reset and clear sequences once
+each, without a change of what the runs do. ``make repl_walker-function
+repl_walker_eco-function`` (``signoff run ... --only
+lock,design,bench,coverage,mutants``) at that commit passed every check of
+both configurations with the figures of runs 28 and 29 above.
