@@ -79,6 +79,8 @@ eco-top-unchanged-bad: p2mp_top_eco-gds
 # macros come from tests/tests.mk.
 ECO_DROP_BUILD  := $(BUILD)/eco-drop-clear
 ECO_DROP_BAD    := tests/cases/eco/clear_wins.patch
+# The first failure that the bad input must give
+ECO_DROP_FAILURE := a clearing write in the drop's cycle won over the drop
 
 # Walker RTL in RTL_DIR, then the bench
 eco_drop_files = $(patsubst $(ECO_RTL)/%,$(1)/%,$(ECO_WALKER_RTL)) $(WALKER_TB_FILES)
@@ -95,18 +97,8 @@ eco-drop-clear: $(ECO_RTL_TARGET)
 	@echo "eco-drop-clear: a drop wins over a clearing write in its cycle"
 
 eco-drop-clear-bad: $(ECO_RTL_TARGET)
-	@test -f $(ECO_DROP_BAD) || { echo "$(ECO_DROP_BAD) is missing"; exit 1; }
-	@rm -rf $(ECO_DROP_BUILD)/bad
-	@mkdir -p $(ECO_DROP_BUILD)/bad
-	@cp -r $(ECO_RTL) $(ECO_DROP_BUILD)/bad/rtl
-	@patch -p1 -d $(ECO_DROP_BUILD)/bad --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_DROP_BAD) > /dev/null \
-	  || { echo "eco-drop-clear-bad: $(ECO_DROP_BAD) does not apply to $(ECO_RTL)"; exit 1; }
+	$(call walker_tb_patched,$@,$(ECO_RTL),$(ECO_DROP_BUILD)/bad,$(ECO_DROP_BAD))
 	$(call eco_drop_run,$(ECO_DROP_BUILD)/bad,$(ECO_DROP_BUILD)/bad/rtl)
-	@if $(call walker_tb_passed,$(ECO_DROP_BUILD)/bad); then \
-	  echo "eco-drop-clear-bad: the test passed a clear that wins over the drop"; exit 1; \
-	fi
-	@grep -q "^BENCH FAIL .*a clearing write in the drop's cycle won over the drop" $(ECO_DROP_BUILD)/bad/sim.log \
-	  || { echo "eco-drop-clear-bad: failed for another reason, see $(ECO_DROP_BUILD)/bad/sim.log"; exit 1; }
-	@echo "eco-drop-clear-bad: a clear that wins over the drop fails as expected"
+	$(call walker_tb_must_fail,$@,$(ECO_DROP_BUILD)/bad,$(ECO_DROP_FAILURE),a clear that wins over the drop)
 
 eco-own-checks: eco-check-layout eco-scan-shift eco-reset-check eco-drop-clear eco-drop-clear-bad eco-top-unchanged eco-top-unchanged-bad

@@ -303,6 +303,7 @@ module walker_tb;
   // one limit error on node 0.
   localparam bit [10:0] CLEAR_ROOT   = 11'h7FF;
   localparam bit [15:0] CLEAR_SUBLSP = 16'h0C1E;
+  localparam int        CLEAR_COPIES = p2mp_model_pkg::WALK_LIMIT;
 
   task automatic clear_hit();
     int        waited;
@@ -317,16 +318,16 @@ module walker_tb;
 
     // The walk over the cleared table
     waited = 0;
-    while (copies.size() < p2mp_model_pkg::WALK_LIMIT && waited < 4 * p2mp_model_pkg::WALK_LIMIT) begin
+    while (copies.size() < CLEAR_COPIES && waited < 4 * CLEAR_COPIES) begin
       @(negedge clk);
       waited++;
     end
     repeat (20) @(negedge clk);
-    check(copies.size() == p2mp_model_pkg::WALK_LIMIT,
-          $sformatf("%0d copies from the cleared table, expected %0d", copies.size(), p2mp_model_pkg::WALK_LIMIT));
+    check(copies.size() == CLEAR_COPIES,
+          $sformatf("%0d copies from the cleared table, expected %0d", copies.size(), CLEAR_COPIES));
     wrong = 0;
     foreach (copies[i]) begin
-      expected = make_copy(32'hC1EA_0003, 6'd0, 20'h0, 20'h0, i == p2mp_model_pkg::WALK_LIMIT - 1);
+      expected = make_copy(32'hC1EA_0003, 6'd0, 20'h0, 20'h0, i == CLEAR_COPIES - 1);
       if (copies[i] != expected) begin
         if (wrong == 0)
           fail($sformatf("copy %0d is %020h, expected %020h", i, copies[i], expected));

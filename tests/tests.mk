@@ -5,8 +5,8 @@
 
 # The root Makefile includes this file after tools/tools.mk. It takes BUILD,
 # LEVELS, RTL_p2mp_top and RTL_repl_walker from the Makefile and PNR, PYTHON
-# and SIM_TOOL from tools.mk. The checks take seconds, so they run on every call and keep no
-# stamps.
+# and SIM_TOOL from tools.mk. The checks take seconds, so they run on every
+# call and keep no stamps.
 
 
 CHECK_THREADS ?= 4
@@ -181,6 +181,8 @@ WALKER_TB_FILES := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/m
                    model/p2mp_model_pkg.sv tb/p2mp_tb_pkg.sv tb/walker_checks.sv tb/walker_tb.sv
 CLEAR_HIT_BUILD := $(BUILD)/walker-clear-hit
 CLEAR_HIT_BAD   := tests/cases/walker/short_clear.patch
+# The first failure that the bad input must give
+CLEAR_HIT_FAILURE := copies from the cleared table, expected 2048
 
 # $(call walker_tb_run,DIR,FILES,PLUSARGS,PREFIX): file list and one run of
 # the walker bench, whose lines that start with PREFIX, BENCH or ERROR are
@@ -204,6 +206,28 @@ endef
 walker_tb_passed = [ "$$(cat $(1)/status)" = 0 ] && [ "$$(tail -n 1 $(1)/sim.log)" = "BENCH PASS" ] && \
                    ! grep -q "BENCH FAIL" $(1)/sim.log
 
+# $(call walker_tb_patched,TARGET,SRC,DIR,PATCH): DIR/rtl, a copy of the RTL
+# folder SRC with the bad-input PATCH applied
+define walker_tb_patched
+	@test -f $(4) || { echo "$(4) is missing"; exit 1; }
+	@rm -rf $(3)
+	@mkdir -p $(3)
+	@cp -r $(2) $(3)/rtl
+	@patch -p1 -d $(3) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(4) > /dev/null \
+	  || { echo "$(1): $(4) does not apply to $(2)"; exit 1; }
+endef
+
+# $(call walker_tb_must_fail,TARGET,DIR,FAILURE,WHAT): the run in DIR failed,
+# and its first failure is FAILURE (a pattern); WHAT names the bad input
+define walker_tb_must_fail
+	@if $(call walker_tb_passed,$(2)); then \
+	  echo "$(1): the test passed $(4)"; exit 1; \
+	fi
+	@grep -q "^BENCH FAIL .*$(3)" $(2)/sim.log \
+	  || { echo "$(1): failed for another reason, see $(2)/sim.log"; exit 1; }
+	@echo "$(1): $(4) fails as expected"
+endef
+
 # $(call clear_hit_run,DIR,RTL): one run of clear_hit on the walker RTL
 clear_hit_run = $(call walker_tb_run,$(1),$(2) $(WALKER_TB_FILES),+test=clear_hit,clear_hit)
 
@@ -216,19 +240,9 @@ walker-clear-hit:
 	@echo "walker-clear-hit: a hit pushed into the table clear walks the cleared table"
 
 walker-clear-hit-bad:
-	@test -f $(CLEAR_HIT_BAD) || { echo "$(CLEAR_HIT_BAD) is missing"; exit 1; }
-	@rm -rf $(CLEAR_HIT_BUILD)/bad
-	@mkdir -p $(CLEAR_HIT_BUILD)/bad
-	@cp -r rtl $(CLEAR_HIT_BUILD)/bad/rtl
-	@patch -p1 -d $(CLEAR_HIT_BUILD)/bad --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(CLEAR_HIT_BAD) > /dev/null \
-	  || { echo "walker-clear-hit-bad: $(CLEAR_HIT_BAD) does not apply to rtl"; exit 1; }
+	$(call walker_tb_patched,$@,rtl,$(CLEAR_HIT_BUILD)/bad,$(CLEAR_HIT_BAD))
 	$(call clear_hit_run,$(CLEAR_HIT_BUILD)/bad,$(addprefix $(CLEAR_HIT_BUILD)/bad/,$(RTL_repl_walker)))
-	@if $(call walker_tb_passed,$(CLEAR_HIT_BUILD)/bad); then \
-	  echo "walker-clear-hit-bad: the test passed a clear that stops one row short"; exit 1; \
-	fi
-	@grep -q "^BENCH FAIL .*copies from the cleared table, expected 2048" $(CLEAR_HIT_BUILD)/bad/sim.log \
-	  || { echo "walker-clear-hit-bad: failed for another reason, see $(CLEAR_HIT_BUILD)/bad/sim.log"; exit 1; }
-	@echo "walker-clear-hit-bad: a clear that stops one row short fails as expected"
+	$(call walker_tb_must_fail,$@,$(CLEAR_HIT_BUILD)/bad,$(CLEAR_HIT_FAILURE),a clear that stops one row short)
 
 # ============================================================================
 # Group
