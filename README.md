@@ -108,13 +108,50 @@ release 1.0. No release run was made at 34c61cc, so release 1.0 stays
 commit 45044f1. The top-level bench still cannot decide that case at the
 top's ports (`tb/README.rst`, section 6).
 
-A later commit adds the walker bench's `clear_hit` run, in both revisions:
+Commit 40dabec adds the walker bench's `clear_hit` run, in both revisions:
 a hit pushed into the table clear must wait for the clear's end and walk
 the cleared table, which gives 2,048 copies and one limit error. It runs
 in the walker's sign-off configurations and as `make walker-clear-hit`,
 with `make walker-clear-hit-bad` failing on a copy of the RTL whose clear
 stops one row short, which the `ports` run passes. Its figures are in
 `runs/post-release.rst`, section 6 (runs 28 and 29, SIGNOFF PASS at 40dabec).
+
+## Closed and open
+
+Closed, each with SIGNOFF PASS in its latest whole run: `lsp_slice` (run
+23, 34c61cc), `repl_walker` (run 28, 40dabec), `p2mp_top` (run 25,
+34c61cc) and `repl_walker_eco` (run 29, 40dabec), each also SIGNOFF PASS
+in the release runs 18, 19, 20 and 21 at 45044f1. Flat timing, clock
+arrival, the scan shift simulation, the four-state reset check, the
+layout-target check, the top's unchanged-DEF check and the two walker-bench
+checks pass on both revisions, each with its bad input failing (runs 23 to
+27 at 34c61cc; `make walker-clear-hit` and its bad input at 40dabec). The
+six findings of the ECO review (E1 to E6) and every finding of the design
+review have covering runs (`doc/design_review.rst`).
+
+Open:
+
+- `p2mp_top_eco` is not signed off. Its frozen check refuses a start equal
+  to the final layout, and the ECO leaves the top's DEF as the base's: 0 of
+  1 items in runs 17, 22 and 27 (45044f1, 34c61cc), SIGNOFF OPEN in run 27.
+  The item is in `signoff/pending` with a reason that starts with 'tool:';
+  `make eco-top-unchanged` stands in. Every other check of that level
+  passed in run 27.
+- One mutant of the ECO walker survives in runs 26 and 29 (the lost reset of
+  `list_count`, `walk_loop.sv:255`): 19 of 20 control mutants caught, above
+  the bar of 14. Every hit clears the counter before it is used, so no
+  output shows the reset value; signoff's proof of that did not settle in
+  its time (`tb/README.rst`, section 10).
+- Hold at FF is thin in the slice (+2.9 ps in runs 18 and 23), and the
+  flat timing of both revisions has the same worst hold path.
+- Power and IR drop rest on typical-only SRAM views; DRC covers sampled
+  windows, LVS traces metal to pins without devices, and the kit has no
+  antenna rules (`doc/integration.rst`).
+- Mutants caught only by the walker bench do not count at a release; the
+  top-level bench cannot decide at the top's ports whether a drop or a
+  STATUS clear in the same cycle wins; the walker bench pushes a tree into
+  the table clear at one point only (`tb/README.rst`, section 6).
+- No release run has been made since 45044f1.
 
 ## ECO revision
 
@@ -139,7 +176,7 @@ whose first branch is sent.
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts |
 | `eco/` | the ECO revision: RTL patch, layout ECO on the routed walker, the ECO top and its own checks |
 | `tools/` | the tools of the flow, their versions and command lines (see `tools/README.rst`) |
-| `tests/` | scan shift simulation, four-state reset check, and their bad inputs in `tests/cases/` |
+| `tests/` | scan shift simulation, four-state reset check, the walker bench's `clear_hit` check, and their bad inputs in `tests/cases/` |
 | `timing/` | flat timing and clock arrival across the hierarchy |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
 | `designs/` | design descriptions of every level for sign-off |
