@@ -218,4 +218,6 @@ Commit 714106f then writes the bench's reset and clear sequences once
 each, without a change of what the runs do. ``make repl_walker-function
 repl_walker_eco-function`` (``signoff run ... --only
 lock,design,bench,coverage,mutants``) at that commit passed every check of
-both configurations with the figures of runs 28 and 29 above.
+both configurations with the figures of runs 28 and 29 above, and so did
+the same checks at 257c683, which writes the make steps of the two
+bad-input runs once and names the clear_hit copy count.
