@@ -150,28 +150,45 @@ module walker_tb;
     rst_n = 1'b1;
   endtask
 
-  // Core reset, and the table clear after it run to its end
+  // Core reset, and the table clear after it run to its end. Counted in
+  // falling edges from the reset's release, clear_first is the first at
+  // which cfg_busy is 1 and clear_last the last before it falls.
+  int clear_first;
+  int clear_last;
+
   task automatic reset_and_clear();
+    int edges;
     reset_walker();
-    repeat (4) @(negedge clk);
-    while (cfg_busy !== 1'b0)
+    clear_first = -1;
+    edges       = 0;
+    while ((clear_first < 0 || cfg_busy !== 1'b0) && edges < 1000) begin
       @(negedge clk);
+      edges++;
+      if (cfg_busy === 1'b1 && clear_first < 0)
+        clear_first = edges;
+    end
+    clear_last = edges - 1;
+    check(clear_first > 0 && edges < 1000, "no table clear after the core reset");
   endtask
 
-  // Core reset, and one tree pushed 40 cycles into the table clear after it;
-  // returns at the clear's end, which must come more than 100 cycles later
-  task automatic push_into_clear(bit hit, bit [10:0] root, bit [15:0] sublsp, bit [31:0] handle);
+  // Core reset, and one tree valid at the falling edge OFFSET after its
+  // release, while the table clear runs; returns at the clear's end
+  task automatic push_into_clear(int offset, bit hit, bit [10:0] root, bit [15:0] sublsp, bit [31:0] handle);
     int clear_left;
     reset_walker();
-    repeat (40) @(negedge clk);
-    check(cfg_busy === 1'b1, "walker not busy 40 cycles into its clear");
-    push_tree(hit, root, sublsp, handle);
+    repeat (offset) @(negedge clk);
+    check(cfg_busy === 1'b1, $sformatf("walker not busy %0d cycles into its clear", offset));
+    tree_valid = 1'b1;
+    tree_data  = {hit, root, sublsp, handle};
+    @(negedge clk);
+    tree_valid = 1'b0;
+    tree_data  = '0;
     clear_left = 0;
     while (cfg_busy === 1'b1 && clear_left < 400) begin
       @(negedge clk);
       clear_left++;
     end
-    check(clear_left > 100, $sformatf("clear ended %0d cycles after the push", clear_left));
+    check(clear_left < 400, $sformatf("clear still running 400 cycles after the push at %0d", offset));
   endtask
 
   task automatic wait_copies(int count);
@@ -294,50 +311,72 @@ module walker_tb;
 
   // Node CLEAR_ROOT lies in row 255 of its bank, the last row the clear
   // writes. It is written with a one-node list before a second reset, and a
-  // hit on it is pushed 40 cycles into the clear that follows. The walker
-  // must hold the tree until the clear ends and then walk the cleared table:
-  // the root and every later read see the zero word, whose link, label and
-  // sibling are 0 and whose last flag is 0, so the walk loops on node 0 and
-  // the walk-length limit ends it (doc/interface.rst section 5.2) with
+  // hit on it is pushed into the clear that follows. The walker must hold
+  // the tree until the clear ends and then walk the cleared table: the root
+  // and every later read see the zero word, whose link, label and sibling
+  // are 0 and whose last flag is 0, so the walk loops on node 0 and the
+  // walk-length limit ends it (doc/interface.rst section 5.2) with
   // WALK_LIMIT copies of link 0 and label 0, the last of them flagged, and
-  // one limit error on node 0.
+  // one limit error on node 0. The hit is pushed at three points of the
+  // clear, one in each round: its first cycle, 40 cycles after the reset's
+  // release, and its last cycle, in which row 255 is written.
   localparam bit [10:0] CLEAR_ROOT   = 11'h7FF;
   localparam bit [15:0] CLEAR_SUBLSP = 16'h0C1E;
   localparam int        CLEAR_COPIES = p2mp_model_pkg::WALK_LIMIT;
 
-  task automatic clear_hit();
+  task automatic clear_hit_round(int round);
+    int        offset;
+    bit [31:0] handle;
     int        waited;
+    int        sent;
     int        wrong;
     bit [79:0] expected;
 
     // The one-node list written after a whole clear, then a second reset
     // with the hit pushed into its clear
     reset_and_clear();
+    offset = round == 0 ? clear_first : round == 1 ? 40 : clear_last;
+    handle = 32'hC1EA_0003 + 32'(round << 8);
     node_write(CLEAR_ROOT, make_node(6'd7, 20'hC1EA7, 11'h0, 11'h0, 1'b1, 1'b0));
-    push_into_clear(1'b1, CLEAR_ROOT, CLEAR_SUBLSP, 32'hC1EA_0003);
+    push_into_clear(offset, 1'b1, CLEAR_ROOT, CLEAR_SUBLSP, handle);
 
-    // The walk over the cleared table
+    // The walk over the cleared table, until it has sent its copies or has
+    // sent none for 100 cycles
     waited = 0;
-    while (copies.size() < CLEAR_COPIES && waited < 4 * CLEAR_COPIES) begin
+    sent   = 0;
+    while (copies.size() < CLEAR_COPIES && waited < 100) begin
       @(negedge clk);
-      waited++;
+      if (copies.size() != sent) begin
+        sent   = copies.size();
+        waited = 0;
+      end else begin
+        waited++;
+      end
     end
     repeat (20) @(negedge clk);
     check(copies.size() == CLEAR_COPIES,
-          $sformatf("%0d copies from the cleared table, expected %0d", copies.size(), CLEAR_COPIES));
+          $sformatf("%0d copies from the cleared table, expected %0d (push at %0d)",
+                    copies.size(), CLEAR_COPIES, offset));
     wrong = 0;
     foreach (copies[i]) begin
-      expected = make_copy(32'hC1EA_0003, 6'd0, 20'h0, 20'h0, i == CLEAR_COPIES - 1);
+      expected = make_copy(handle, 6'd0, 20'h0, 20'h0, i == CLEAR_COPIES - 1);
       if (copies[i] != expected) begin
         if (wrong == 0)
-          fail($sformatf("copy %0d is %020h, expected %020h", i, copies[i], expected));
+          fail($sformatf("copy %0d is %020h, expected %020h (push at %0d)", i, copies[i], expected, offset));
         wrong++;
       end
     end
-    $display("clear_hit: %0d copies after the clear, %0d of them wrong", copies.size(), wrong);
-    register_expect(1, 32'h0, "PARITY_ERRORS after the walk of the cleared table");
-    register_expect(2, 32'h1, "LIMIT_ERRORS after the walk of the cleared table");
-    register_expect(3, {1'b1, 3'b000, CLEAR_SUBLSP, 1'b1, 11'h0}, "FIRST_ERROR after the walk of the cleared table");
+    $display("clear_hit: push at %0d of the clear's cycles %0d to %0d: %0d copies after the clear, %0d of them wrong",
+             offset, clear_first, clear_last, copies.size(), wrong);
+    register_expect(1, 32'h0, $sformatf("PARITY_ERRORS after the walk of the cleared table (push at %0d)", offset));
+    register_expect(2, 32'h1, $sformatf("LIMIT_ERRORS after the walk of the cleared table (push at %0d)", offset));
+    register_expect(3, {1'b1, 3'b000, CLEAR_SUBLSP, 1'b1, 11'h0},
+                    $sformatf("FIRST_ERROR after the walk of the cleared table (push at %0d)", offset));
+  endtask
+
+  task automatic clear_hit();
+    for (int round = 0; round < 3; round++)
+      clear_hit_round(round);
   endtask
 
   // Rules of the base revision's ports: a tree during the table clear, a
@@ -347,7 +386,7 @@ module walker_tb;
     bit [79:0] expected;
 
     // A miss pushed while the table clear runs
-    push_into_clear(1'b0, 11'h0, 16'h0, 32'hC1EA_0001);
+    push_into_clear(40, 1'b0, 11'h0, 16'h0, 32'hC1EA_0001);
     wait_copies(1);
     if (copies.size() > 0)
       check(copies[0] == release_notice(32'hC1EA_0001),
