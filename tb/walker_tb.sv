@@ -172,8 +172,11 @@ module walker_tb;
   endtask
 
   // Core reset, and one tree valid at the falling edge OFFSET after its
-  // release, while the table clear runs; returns at the clear's end
-  task automatic push_into_clear(int offset, bit hit, bit [10:0] root, bit [15:0] sublsp, bit [31:0] handle);
+  // release, while the table clear runs, with a miss of handle MISS_HANDLE
+  // right behind it in the next cycle when MISS_BEHIND is set; returns at
+  // the clear's end
+  task automatic push_into_clear(int offset, bit hit, bit [10:0] root, bit [15:0] sublsp, bit [31:0] handle,
+                                 bit miss_behind = 1'b0, bit [31:0] miss_handle = '0);
     int clear_left;
     reset_walker();
     repeat (offset) @(negedge clk);
@@ -181,6 +184,11 @@ module walker_tb;
     tree_valid = 1'b1;
     tree_data  = {hit, root, sublsp, handle};
     @(negedge clk);
+    if (miss_behind) begin
+      check(cfg_busy === 1'b1, $sformatf("walker not busy %0d cycles into its clear", offset + 1));
+      tree_data = {1'b0, 11'h0, 16'h0, miss_handle};
+      @(negedge clk);
+    end
     tree_valid = 1'b0;
     tree_data  = '0;
     clear_left = 0;
@@ -319,7 +327,8 @@ module walker_tb;
   // WALK_LIMIT copies of link 0 and label 0, the last of them flagged, and
   // one limit error on node 0. The hit is pushed at three points of the
   // clear, one in each round: its first cycle, 40 cycles after the reset's
-  // release, and its last cycle, in which row 255 is written.
+  // release with a miss right behind it, whose release notice must follow
+  // the walk, and its last cycle, in which row 255 is written.
   localparam bit [10:0] CLEAR_ROOT   = 11'h7FF;
   localparam bit [15:0] CLEAR_SUBLSP = 16'h0C1E;
   localparam int        CLEAR_COPIES = p2mp_model_pkg::WALK_LIMIT;
@@ -327,6 +336,9 @@ module walker_tb;
   task automatic clear_hit_round(int round);
     int        offset;
     bit [31:0] handle;
+    bit [31:0] miss_handle;
+    bit        miss_behind;
+    int        expected_copies;
     int        waited;
     int        sent;
     int        wrong;
@@ -335,16 +347,19 @@ module walker_tb;
     // The one-node list written after a whole clear, then a second reset
     // with the hit pushed into its clear
     reset_and_clear();
-    offset = round == 0 ? clear_first : round == 1 ? 40 : clear_last;
-    handle = 32'hC1EA_0003 + 32'(round << 8);
+    offset          = round == 0 ? clear_first : round == 1 ? 40 : clear_last;
+    handle          = 32'hC1EA_0003 + 32'(round << 8);
+    miss_behind     = round == 1;
+    miss_handle     = 32'hC1EA_0004 + 32'(round << 8);
+    expected_copies = CLEAR_COPIES + int'(miss_behind);
     node_write(CLEAR_ROOT, make_node(6'd7, 20'hC1EA7, 11'h0, 11'h0, 1'b1, 1'b0));
-    push_into_clear(offset, 1'b1, CLEAR_ROOT, CLEAR_SUBLSP, handle);
+    push_into_clear(offset, 1'b1, CLEAR_ROOT, CLEAR_SUBLSP, handle, miss_behind, miss_handle);
 
     // The walk over the cleared table, until it has sent its copies or has
     // sent none for 100 cycles
     waited = 0;
     sent   = 0;
-    while (copies.size() < CLEAR_COPIES && waited < 100) begin
+    while (copies.size() < expected_copies && waited < 100) begin
       @(negedge clk);
       if (copies.size() != sent) begin
         sent   = copies.size();
@@ -354,20 +369,23 @@ module walker_tb;
       end
     end
     repeat (20) @(negedge clk);
-    check(copies.size() == CLEAR_COPIES,
+    check(copies.size() == expected_copies,
           $sformatf("%0d copies from the cleared table, expected %0d (push at %0d)",
-                    copies.size(), CLEAR_COPIES, offset));
+                    copies.size(), expected_copies, offset));
     wrong = 0;
     foreach (copies[i]) begin
-      expected = make_copy(handle, 6'd0, 20'h0, 20'h0, i == CLEAR_COPIES - 1);
+      if (i < CLEAR_COPIES)
+        expected = make_copy(handle, 6'd0, 20'h0, 20'h0, i == CLEAR_COPIES - 1);
+      else
+        expected = release_notice(miss_handle);
       if (copies[i] != expected) begin
         if (wrong == 0)
           fail($sformatf("copy %0d is %020h, expected %020h (push at %0d)", i, copies[i], expected, offset));
         wrong++;
       end
     end
-    $display("clear_hit: push at %0d of the clear's cycles %0d to %0d: %0d copies after the clear, %0d of them wrong",
-             offset, clear_first, clear_last, copies.size(), wrong);
+    $display("clear_hit: push at %0d of the clear's cycles %0d to %0d%s: %0d copies after the clear, %0d of them wrong",
+             offset, clear_first, clear_last, miss_behind ? ", a miss behind it" : "", copies.size(), wrong);
     register_expect(1, 32'h0, $sformatf("PARITY_ERRORS after the walk of the cleared table (push at %0d)", offset));
     register_expect(2, 32'h1, $sformatf("LIMIT_ERRORS after the walk of the cleared table (push at %0d)", offset));
     register_expect(3, {1'b1, 3'b000, CLEAR_SUBLSP, 1'b1, 11'h0},
