@@ -221,3 +221,74 @@ lock,design,bench,coverage,mutants``) at that commit passed every check of
 both configurations with the figures of runs 28 and 29 above, and so did
 the same checks at 257c683, which writes the make steps of the two
 bad-input runs once and names the clear_hit copy count.
+
+7 The clear_hit run at three points (runs 30 and 31)
+====================================================
+
+Commits c4f6859 and 51f3117 change the walker bench's ``clear_hit`` run
+(``tb/README.rst``, section 2), and no RTL, constraint, flow script or
+layout. The run now has three rounds, each after a whole clear and a second
+core reset: the hit is pushed in the clear's first cycle, 40 cycles after
+the reset's release with a miss right behind it, and in the clear's last
+cycle, in which row 255 is written. The clear's first and last cycles are
+measured after each reset, and a walk that sends no copy for 100 cycles
+ends its round, so that the bad input fails all three rounds before the
+bench's watchdog. The whole sign-off of both walker levels was run again at
+c212807, in the build of this checkout, with ``make THREADS=8
+signoff-repl_walker`` and then ``make THREADS=8 signoff-repl_walker_eco``,
+without the release bars.
+
+.. table:: Sign-off runs at commit c212807 (build/signoff/LEVEL-full)
+
+   ==== ==================== ========== =====================================
+   Run  Level                Revision   Verdict
+   ==== ==================== ========== =====================================
+   30   ``repl_walker``      base       SIGNOFF PASS
+   31   ``repl_walker_eco``  ECO        SIGNOFF PASS
+   ==== ==================== ========== =====================================
+
+Every figure equals that of runs 28 and 29: setup at SS +148.2 and +56.4
+ps, hold at FF +7.0 and +7.6 ps, 100% of lines in both, 100% and 99.0% of
+branches (97 of 98 in the ECO revision, the one left being
+``error_log.sv:47``), mutants 30 of 30 in both, and 20 of 20 and 19 of 20
+in control logic (the ECO survivor is still the lost reset of
+``list_count``, ``walk_loop.sv:255``), and 107 ECO instances. The lines
+below are those of ``make walker-clear-hit walker-clear-hit-bad`` at
+c212807, the ``ERROR`` lines of the bad input left out:
+
+::
+
+    clear_hit: push at 1 of the clear's cycles 1 to 256: 2048 copies after the clear, 0 of them wrong
+    clear_hit: push at 40 of the clear's cycles 1 to 256, a miss behind it: 2049 copies after the clear, 0 of them wrong
+    clear_hit: push at 256 of the clear's cycles 1 to 256: 2048 copies after the clear, 0 of them wrong
+    BENCH PASS
+    walker-clear-hit: a hit pushed into the table clear walks the cleared table
+    clear_hit: push at 1 of the clear's cycles 1 to 255: 1 copies after the clear, 1 of them wrong
+    clear_hit: push at 40 of the clear's cycles 1 to 255, a miss behind it: 2 copies after the clear, 2 of them wrong
+    clear_hit: push at 255 of the clear's cycles 1 to 255: 1 copies after the clear, 1 of them wrong
+    BENCH FAIL 12 errors, first: 1 copies from the cleared table, expected 2048 (push at 1)
+    walker-clear-hit-bad: a clear that stops one row short fails as expected
+
+The same three rounds pass on the ECO RTL (``+revision=eco``), in run 31
+as an extra bench. Excerpts of the console output of runs 30 and 31:
+
+::
+
+    signoff 1.6d: repl_walker (block, asap7); logs in build/signoff/repl_walker-full
+    PASS  slack        36 of 36 items passed, 34 s
+    PASS  bench        15 of 15 items passed, 644 s
+    PASS  coverage     4 of 4 items passed, 649 s
+    PASS  mutants      2 of 2 items passed, 700 s
+    PASS  faults       3 of 3 items passed, 333 s
+    SIGNOFF PASS repl_walker: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    signoff 1.6d: repl_walker_eco (block, asap7); logs in build/signoff/repl_walker_eco-full
+    PASS  slack        36 of 36 items passed, 32 s
+    PASS  frozen       6 of 6 items passed, 39 s
+    PASS  coverage     4 of 4 items passed, 577 s
+    PASS  mutants      2 of 2 items passed, 672 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS repl_walker_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The top levels were not run again: their configurations do not hold the
+walker bench, and their layouts and inputs did not change.

@@ -51,6 +51,8 @@ stage does not give.
    27   top ECO      34c61cc   sign-off      +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
    28   repl_walker  40dabec   sign-off      +148.2     0     +7.0   0 (4)    0      918     post-release.rst
    29   walker ECO   40dabec   sign-off      +56.4      0     +7.6   0        0      921     post-release.rst
+   30   repl_walker  c212807   sign-off      +148.2     0     +7.0   0 (4)    0      918     post-release.rst
+   31   walker ECO   c212807   sign-off      +56.4      0     +7.6   0        0      921     post-release.rst
    ==== ============ ========= ============= ========== ===== ====== ======== ====== ======= ==========================
 
 (1) No real overflow, but 15,948 tracks over the adjusted capacity on 10,285

@@ -115,17 +115,21 @@ in the walker's sign-off configurations and as `make walker-clear-hit`,
 with `make walker-clear-hit-bad` failing on a copy of the RTL whose clear
 stops one row short, which the `ports` run passes. Its figures are in
 `runs/post-release.rst`, section 6 (runs 28 and 29, SIGNOFF PASS at 40dabec).
+Commits c4f6859 and 51f3117 push that hit at three points of the clear
+(its first cycle, 40 cycles in with a miss right behind it, and its last
+cycle); runs 30 and 31 at c212807 are SIGNOFF PASS with the same figures
+(`runs/post-release.rst`, section 7).
 
 ## Closed and open
 
 Closed, each with SIGNOFF PASS in its latest whole run: `lsp_slice` (run
-23, 34c61cc), `repl_walker` (run 28, 40dabec), `p2mp_top` (run 25,
-34c61cc) and `repl_walker_eco` (run 29, 40dabec), each also SIGNOFF PASS
+23, 34c61cc), `repl_walker` (run 30, c212807), `p2mp_top` (run 25,
+34c61cc) and `repl_walker_eco` (run 31, c212807), each also SIGNOFF PASS
 in the release runs 18, 19, 20 and 21 at 45044f1. Flat timing, clock
 arrival, the scan shift simulation, the four-state reset check, the
 layout-target check, the top's unchanged-DEF check and the two walker-bench
 checks pass on both revisions, each with its bad input failing (runs 23 to
-27 at 34c61cc; `make walker-clear-hit` and its bad input at 40dabec). The
+27 at 34c61cc; `make walker-clear-hit` and its bad input at c212807). The
 six findings of the ECO review (E1 to E6) and every finding of the design
 review have covering runs (`doc/design_review.rst`).
 
@@ -149,8 +153,9 @@ Open:
   antenna rules (`doc/integration.rst`).
 - Mutants caught only by the walker bench do not count at a release; the
   top-level bench cannot decide at the top's ports whether a drop or a
-  STATUS clear in the same cycle wins; the walker bench pushes a tree into
-  the table clear at one point only (`tb/README.rst`, section 6).
+  STATUS clear in the same cycle wins; the walker bench pushes trees into
+  the table clear at three of its cycles, and at most two back to back
+  (`tb/README.rst`, section 6).
 - No release run has been made since 45044f1.
 
 ## ECO revision
