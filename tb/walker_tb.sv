@@ -174,10 +174,10 @@ module walker_tb;
   // Core reset, and one tree valid at the falling edge OFFSET after its
   // release, while the table clear runs, with a miss of handle MISS_HANDLE
   // right behind it in the next cycle when MISS_BEHIND is set; returns at
-  // the clear's end
+  // the clear's end, with CLEAR_LEFT the cycles that the clear ran after
+  // the last push
   task automatic push_into_clear(int offset, bit hit, bit [10:0] root, bit [15:0] sublsp, bit [31:0] handle,
-                                 bit miss_behind = 1'b0, bit [31:0] miss_handle = '0);
-    int clear_left;
+                                 bit miss_behind, bit [31:0] miss_handle, output int clear_left);
     reset_walker();
     repeat (offset) @(negedge clk);
     check(cfg_busy === 1'b1, $sformatf("walker not busy %0d cycles into its clear", offset));
@@ -339,6 +339,7 @@ module walker_tb;
     bit [31:0] miss_handle;
     bit        miss_behind;
     int        expected_copies;
+    int        clear_left;
     int        waited;
     int        sent;
     int        wrong;
@@ -353,7 +354,9 @@ module walker_tb;
     miss_handle     = 32'hC1EA_0004 + 32'(round << 8);
     expected_copies = CLEAR_COPIES + int'(miss_behind);
     node_write(CLEAR_ROOT, make_node(6'd7, 20'hC1EA7, 11'h0, 11'h0, 1'b1, 1'b0));
-    push_into_clear(offset, 1'b1, CLEAR_ROOT, CLEAR_SUBLSP, handle, miss_behind, miss_handle);
+    push_into_clear(offset, 1'b1, CLEAR_ROOT, CLEAR_SUBLSP, handle, miss_behind, miss_handle, clear_left);
+    check(clear_left == clear_last - offset - int'(miss_behind),
+          $sformatf("clear ended %0d cycles after the push at %0d, expected at cycle %0d", clear_left, offset, clear_last));
 
     // The walk over the cleared table, until it has sent its copies or has
     // sent none for 100 cycles
@@ -400,11 +403,14 @@ module walker_tb;
   // Rules of the base revision's ports: a tree during the table clear, a
   // node parity error and the answers to writes
   task automatic ports();
+    int        clear_left;
     bit [63:0] word;
     bit [79:0] expected;
 
-    // A miss pushed while the table clear runs
-    push_into_clear(40, 1'b0, 11'h0, 16'h0, 32'hC1EA_0001);
+    // A miss pushed while the table clear runs, which goes on for more than
+    // 100 cycles after it
+    push_into_clear(40, 1'b0, 11'h0, 16'h0, 32'hC1EA_0001, 1'b0, '0, clear_left);
+    check(clear_left > 100, $sformatf("clear ended %0d cycles after the push", clear_left));
     wait_copies(1);
     if (copies.size() > 0)
       check(copies[0] == release_notice(32'hC1EA_0001),

@@ -141,9 +141,9 @@ Open:
   The item is in `signoff/pending` with a reason that starts with 'tool:';
   `make eco-top-unchanged` stands in. Every other check of that level
   passed in run 27.
-- One mutant of the ECO walker survives in runs 26 and 29 (the lost reset of
-  `list_count`, `walk_loop.sv:255`): 19 of 20 control mutants caught, above
-  the bar of 14. Every hit clears the counter before it is used, so no
+- One mutant of the ECO walker survives in runs 26, 29 and 31 (the lost
+  reset of `list_count`, `walk_loop.sv:255`): 19 of 20 control mutants
+  caught, above the bar of 14. Every hit clears the counter before it is used, so no
   output shows the reset value; signoff's proof of that did not settle in
   its time (`tb/README.rst`, section 10).
 - Hold at FF is thin in the slice (+2.9 ps in runs 18 and 23), and the
