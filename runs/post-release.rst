@@ -292,3 +292,18 @@ as an extra bench. Excerpts of the console output of runs 30 and 31:
 
 The top levels were not run again: their configurations do not hold the
 walker bench, and their layouts and inputs did not change.
+
+Commit 321c436 restores the ``ports`` run's check that the clear goes on
+for more than 100 cycles after its miss, which c4f6859 had dropped, and
+makes each ``clear_hit`` round check that its clear ends in the cycle
+measured after the round's first reset. Each of the two checks was seen to
+fail on a copy of the bench with a wrong expectation. ``make THREADS=6
+repl_walker-function repl_walker_eco-function`` (``signoff run ...
+--only lock,design,bench,coverage,mutants``, the two side by side) at
+321c436 passed every check of both configurations with the figures of runs
+30 and 31: 100% of lines in both, 100% and 99.0% of branches, mutants 30
+of 30 in both, and 20 of 20 and 19 of 20 in control logic. One verdict
+differs: the base walker's lost reset of ``list_count``
+(``walk_loop.sv:248``, the base twin of the ECO survivor), proved
+equivalent in run 30, was "set aside" in this check and not counted either
+way, so its proof settles close to its time limit.
