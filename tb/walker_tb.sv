@@ -89,12 +89,15 @@ module walker_tb;
   // as the egress buffer does with a free entry.
   logic [1:0]   credit_delay = 2'b00;
   bit   [79:0]  copies[$];
+  int           tree_credits = 0;
 
   always @(posedge clk) begin
     credit_delay <= {credit_delay[0], copy_valid === 1'b1};
     copy_credit  <= credit_delay[1];
     if (rst_n && copy_valid === 1'b1)
       copies.push_back(copy_desc);
+    if (rst_n && tree_credit === 1'b1)
+      tree_credits++;
   end
 
   // ==========================================================================
@@ -141,12 +144,14 @@ module walker_tb;
     check(answer == expected, $sformatf("%s reads %08h, expected %08h", name, answer, expected));
   endtask
 
-  // Core reset for 20 cycles; the copy log starts empty at its release
+  // Core reset for 20 cycles; the copy log and the count of tree credits
+  // start empty at its release
   task automatic reset_walker();
     repeat (3) @(negedge clk);
     rst_n = 1'b0;
     repeat (20) @(negedge clk);
     copies.delete();
+    tree_credits = 0;
     rst_n = 1'b1;
   endtask
 
@@ -172,21 +177,21 @@ module walker_tb;
   endtask
 
   // Core reset, and one tree valid at the falling edge OFFSET after its
-  // release, while the table clear runs, with a miss of handle MISS_HANDLE
-  // right behind it in the next cycle when MISS_BEHIND is set; returns at
-  // the clear's end, with CLEAR_LEFT the cycles that the clear ran after
-  // the last push
+  // release, while the table clear runs, with MISSES misses right behind it,
+  // one in each of the next cycles, the first of handle MISS_HANDLE and each
+  // later one's handle one more; returns at the clear's end, with
+  // CLEAR_LEFT the cycles that the clear ran after the last push
   task automatic push_into_clear(int offset, bit hit, bit [10:0] root, bit [15:0] sublsp, bit [31:0] handle,
-                                 bit miss_behind, bit [31:0] miss_handle, output int clear_left);
+                                 int misses, bit [31:0] miss_handle, output int clear_left);
     reset_walker();
     repeat (offset) @(negedge clk);
     check(cfg_busy === 1'b1, $sformatf("walker not busy %0d cycles into its clear", offset));
     tree_valid = 1'b1;
     tree_data  = {hit, root, sublsp, handle};
     @(negedge clk);
-    if (miss_behind) begin
-      check(cfg_busy === 1'b1, $sformatf("walker not busy %0d cycles into its clear", offset + 1));
-      tree_data = {1'b0, 11'h0, 16'h0, miss_handle};
+    for (int k = 0; k < misses; k++) begin
+      check(cfg_busy === 1'b1, $sformatf("walker not busy %0d cycles into its clear", offset + 1 + k));
+      tree_data = {1'b0, 11'h0, 16'h0, miss_handle + 32'(k)};
       @(negedge clk);
     end
     tree_valid = 1'b0;
@@ -325,10 +330,13 @@ module walker_tb;
   // are 0 and whose last flag is 0, so the walk loops on node 0 and the
   // walk-length limit ends it (doc/interface.rst section 5.2) with
   // WALK_LIMIT copies of link 0 and label 0, the last of them flagged, and
-  // one limit error on node 0. The hit is pushed at three points of the
+  // one limit error on node 0. The hit is pushed at four points of the
   // clear, one in each round: its first cycle, 40 cycles after the reset's
-  // release with a miss right behind it, whose release notice must follow
-  // the walk, and its last cycle, in which row 255 is written.
+  // release with a miss right behind it, its last cycle, in which row 255
+  // is written, and its middle cycle with TREE_DEPTH - 1 misses behind it,
+  // so that the clear fills the tree queue. The misses' release notices
+  // must follow the walk in the order of their pushes, and the walker must
+  // return one tree credit for each tree pushed.
   localparam bit [10:0] CLEAR_ROOT   = 11'h7FF;
   localparam bit [15:0] CLEAR_SUBLSP = 16'h0C1E;
   localparam int        CLEAR_COPIES = p2mp_model_pkg::WALK_LIMIT;
@@ -337,7 +345,7 @@ module walker_tb;
     int        offset;
     bit [31:0] handle;
     bit [31:0] miss_handle;
-    bit        miss_behind;
+    int        misses;
     int        expected_copies;
     int        clear_left;
     int        waited;
@@ -348,14 +356,15 @@ module walker_tb;
     // The one-node list written after a whole clear, then a second reset
     // with the hit pushed into its clear
     reset_and_clear();
-    offset          = round == 0 ? clear_first : round == 1 ? 40 : clear_last;
+    offset          = round == 0 ? clear_first : round == 1 ? 40 : round == 2 ? clear_last
+                                                                       : (clear_first + clear_last) / 2;
     handle          = 32'hC1EA_0003 + 32'(round << 8);
-    miss_behind     = round == 1;
+    misses          = round == 1 ? 1 : round == 3 ? TREE_DEPTH - 1 : 0;
     miss_handle     = 32'hC1EA_0004 + 32'(round << 8);
-    expected_copies = CLEAR_COPIES + int'(miss_behind);
+    expected_copies = CLEAR_COPIES + misses;
     node_write(CLEAR_ROOT, make_node(6'd7, 20'hC1EA7, 11'h0, 11'h0, 1'b1, 1'b0));
-    push_into_clear(offset, 1'b1, CLEAR_ROOT, CLEAR_SUBLSP, handle, miss_behind, miss_handle, clear_left);
-    check(clear_left == clear_last - offset - int'(miss_behind),
+    push_into_clear(offset, 1'b1, CLEAR_ROOT, CLEAR_SUBLSP, handle, misses, miss_handle, clear_left);
+    check(clear_left == clear_last - offset - misses,
           $sformatf("clear ended %0d cycles after the push at %0d, expected at cycle %0d", clear_left, offset, clear_last));
 
     // The walk over the cleared table, until it has sent its copies or has
@@ -380,15 +389,17 @@ module walker_tb;
       if (i < CLEAR_COPIES)
         expected = make_copy(handle, 6'd0, 20'h0, 20'h0, i == CLEAR_COPIES - 1);
       else
-        expected = release_notice(miss_handle);
+        expected = release_notice(miss_handle + 32'(i - CLEAR_COPIES));
       if (copies[i] != expected) begin
         if (wrong == 0)
           fail($sformatf("copy %0d is %020h, expected %020h (push at %0d)", i, copies[i], expected, offset));
         wrong++;
       end
     end
-    $display("clear_hit: push at %0d of the clear's cycles %0d to %0d%s: %0d copies after the clear, %0d of them wrong",
-             offset, clear_first, clear_last, miss_behind ? ", a miss behind it" : "", copies.size(), wrong);
+    check(tree_credits == 1 + misses,
+          $sformatf("%0d tree credits after the walks, expected %0d (push at %0d)", tree_credits, 1 + misses, offset));
+    $display("clear_hit: push at %0d of the clear's cycles %0d to %0d, %0d misses behind it: %0d copies and %0d tree credits after the clear, %0d copies wrong",
+             offset, clear_first, clear_last, misses, copies.size(), tree_credits, wrong);
     register_expect(1, 32'h0, $sformatf("PARITY_ERRORS after the walk of the cleared table (push at %0d)", offset));
     register_expect(2, 32'h1, $sformatf("LIMIT_ERRORS after the walk of the cleared table (push at %0d)", offset));
     register_expect(3, {1'b1, 3'b000, CLEAR_SUBLSP, 1'b1, 11'h0},
@@ -396,7 +407,7 @@ module walker_tb;
   endtask
 
   task automatic clear_hit();
-    for (int round = 0; round < 3; round++)
+    for (int round = 0; round < 4; round++)
       clear_hit_round(round);
   endtask
 
@@ -409,7 +420,7 @@ module walker_tb;
 
     // A miss pushed while the table clear runs, which goes on for more than
     // 100 cycles after it
-    push_into_clear(40, 1'b0, 11'h0, 16'h0, 32'hC1EA_0001, 1'b0, '0, clear_left);
+    push_into_clear(40, 1'b0, 11'h0, 16'h0, 32'hC1EA_0001, 0, '0, clear_left);
     check(clear_left > 100, $sformatf("clear ended %0d cycles after the push", clear_left));
     wait_copies(1);
     if (copies.size() > 0)

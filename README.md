@@ -154,8 +154,8 @@ Open:
 - Mutants caught only by the walker bench do not count at a release; the
   top-level bench cannot decide at the top's ports whether a drop or a
   STATUS clear in the same cycle wins; the walker bench pushes trees into
-  the table clear at three of its cycles, and at most two back to back
-  (`tb/README.rst`, section 6).
+  the table clear at four of its cycles, and a hit only at the head of a
+  back-to-back run (`tb/README.rst`, section 6).
 - No release run has been made since 45044f1.
 
 ## ECO revision
