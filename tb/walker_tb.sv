@@ -176,22 +176,23 @@ module walker_tb;
     check(clear_first > 0 && edges < 1000, "no table clear after the core reset");
   endtask
 
-  // Core reset, and one tree valid at the falling edge OFFSET after its
-  // release, while the table clear runs, with MISSES misses right behind it,
-  // one in each of the next cycles, the first of handle MISS_HANDLE and each
-  // later one's handle one more; returns at the clear's end, with
-  // CLEAR_LEFT the cycles that the clear ran after the last push
+  // Core reset, and a run of trees valid back to back from the falling
+  // edge OFFSET after its release, while the table clear runs: AHEAD
+  // misses, the tree, and BEHIND misses, one in each cycle. The misses'
+  // handles count up from MISS_HANDLE in the order of their pushes. Returns
+  // at the clear's end, with CLEAR_LEFT the cycles that the clear ran after
+  // the last push.
   task automatic push_into_clear(int offset, bit hit, bit [10:0] root, bit [15:0] sublsp, bit [31:0] handle,
-                                 int misses, bit [31:0] miss_handle, output int clear_left);
+                                 int ahead, int behind, bit [31:0] miss_handle, output int clear_left);
     reset_walker();
     repeat (offset) @(negedge clk);
-    check(cfg_busy === 1'b1, $sformatf("walker not busy %0d cycles into its clear", offset));
     tree_valid = 1'b1;
-    tree_data  = {hit, root, sublsp, handle};
-    @(negedge clk);
-    for (int k = 0; k < misses; k++) begin
-      check(cfg_busy === 1'b1, $sformatf("walker not busy %0d cycles into its clear", offset + 1 + k));
-      tree_data = {1'b0, 11'h0, 16'h0, miss_handle + 32'(k)};
+    for (int k = 0; k <= ahead + behind; k++) begin
+      check(cfg_busy === 1'b1, $sformatf("walker not busy %0d cycles into its clear", offset + k));
+      if (k == ahead)
+        tree_data = {hit, root, sublsp, handle};
+      else
+        tree_data = {1'b0, 11'h0, 16'h0, miss_handle + 32'(k < ahead ? k : k - 1)};
       @(negedge clk);
     end
     tree_valid = 1'b0;
@@ -330,22 +331,35 @@ module walker_tb;
   // are 0 and whose last flag is 0, so the walk loops on node 0 and the
   // walk-length limit ends it (doc/interface.rst section 5.2) with
   // WALK_LIMIT copies of link 0 and label 0, the last of them flagged, and
-  // one limit error on node 0. The hit is pushed at four points of the
-  // clear, one in each round: its first cycle, 40 cycles after the reset's
-  // release with a miss right behind it, its last cycle, in which row 255
-  // is written, and its middle cycle with TREE_DEPTH - 1 misses behind it,
-  // so that the clear fills the tree queue. The misses' release notices
-  // must follow the walk in the order of their pushes, and the walker must
-  // return one tree credit for each tree pushed.
+  // one limit error on node 0. The misses pushed with the hit give their
+  // release notices in the order of their pushes, those pushed before the
+  // hit ahead of the walk and those after it behind it, and the walker
+  // returns one tree credit for each tree pushed.
+  //
+  // Four rounds print their figures: the hit in the clear's first cycle,
+  // 40 cycles after the reset's release with a miss right behind it, in
+  // its last cycle, in which row 255 is written, and in its middle cycle
+  // with TREE_DEPTH - 1 misses behind it, so that the clear fills the tree
+  // queue. The sweep that follows pushes the hit alone in every cycle of
+  // the clear, and a run of TREE_DEPTH trees from the middle cycle with
+  // the hit in each of the later places of the run.
   localparam bit [10:0] CLEAR_ROOT   = 11'h7FF;
   localparam bit [15:0] CLEAR_SUBLSP = 16'h0C1E;
   localparam int        CLEAR_COPIES = p2mp_model_pkg::WALK_LIMIT;
 
-  task automatic clear_hit_round(int round);
-    int        offset;
-    bit [31:0] handle;
+  // Pushes at the clear's first, middle and last cycle, as measured by the
+  // round's first reset
+  localparam int AT_CLEAR_FIRST  = -1;
+  localparam int AT_CLEAR_MIDDLE = -2;
+  localparam int AT_CLEAR_LAST   = -3;
+
+  // One round, with the first push at OFFSET cycles after the reset's
+  // release or at one of the cycles above; WRONG_ROUND is set when any
+  // check of the round fails.
+  task automatic clear_hit_round(int offset, int ahead, int behind, bit [31:0] handle, bit show,
+                                 output bit wrong_round);
     bit [31:0] miss_handle;
-    int        misses;
+    int        errors_before;
     int        expected_copies;
     int        clear_left;
     int        waited;
@@ -355,16 +369,19 @@ module walker_tb;
 
     // The one-node list written after a whole clear, then a second reset
     // with the hit pushed into its clear
+    errors_before = errors;
     reset_and_clear();
-    offset          = round == 0 ? clear_first : round == 1 ? 40 : round == 2 ? clear_last
-                                                                       : (clear_first + clear_last) / 2;
-    handle          = 32'hC1EA_0003 + 32'(round << 8);
-    misses          = round == 1 ? 1 : round == 3 ? TREE_DEPTH - 1 : 0;
-    miss_handle     = 32'hC1EA_0004 + 32'(round << 8);
-    expected_copies = CLEAR_COPIES + misses;
+    if (offset == AT_CLEAR_FIRST)
+      offset = clear_first;
+    else if (offset == AT_CLEAR_MIDDLE)
+      offset = (clear_first + clear_last) / 2;
+    else if (offset == AT_CLEAR_LAST)
+      offset = clear_last;
+    miss_handle     = handle + 32'd1;
+    expected_copies = CLEAR_COPIES + ahead + behind;
     node_write(CLEAR_ROOT, make_node(6'd7, 20'hC1EA7, 11'h0, 11'h0, 1'b1, 1'b0));
-    push_into_clear(offset, 1'b1, CLEAR_ROOT, CLEAR_SUBLSP, handle, misses, miss_handle, clear_left);
-    check(clear_left == clear_last - offset - misses,
+    push_into_clear(offset, 1'b1, CLEAR_ROOT, CLEAR_SUBLSP, handle, ahead, behind, miss_handle, clear_left);
+    check(clear_left == clear_last - offset - ahead - behind,
           $sformatf("clear ended %0d cycles after the push at %0d, expected at cycle %0d", clear_left, offset, clear_last));
 
     // The walk over the cleared table, until it has sent its copies or has
@@ -386,29 +403,60 @@ module walker_tb;
                     copies.size(), expected_copies, offset));
     wrong = 0;
     foreach (copies[i]) begin
-      if (i < CLEAR_COPIES)
-        expected = make_copy(handle, 6'd0, 20'h0, 20'h0, i == CLEAR_COPIES - 1);
+      if (i < ahead)
+        expected = release_notice(miss_handle + 32'(i));
+      else if (i < ahead + CLEAR_COPIES)
+        expected = make_copy(handle, 6'd0, 20'h0, 20'h0, i == ahead + CLEAR_COPIES - 1);
       else
         expected = release_notice(miss_handle + 32'(i - CLEAR_COPIES));
       if (copies[i] != expected) begin
         if (wrong == 0)
-          fail($sformatf("copy %0d is %020h, expected %020h (push at %0d)", i, copies[i], expected, offset));
+          fail($sformatf("copy %0d is %020h, expected %020h (push at %0d, %0d misses before the hit)",
+                         i, copies[i], expected, offset, ahead));
         wrong++;
       end
     end
-    check(tree_credits == 1 + misses,
-          $sformatf("%0d tree credits after the walks, expected %0d (push at %0d)", tree_credits, 1 + misses, offset));
-    $display("clear_hit: push at %0d of the clear's cycles %0d to %0d, %0d misses behind it: %0d copies and %0d tree credits after the clear, %0d copies wrong",
-             offset, clear_first, clear_last, misses, copies.size(), tree_credits, wrong);
+    check(tree_credits == 1 + ahead + behind,
+          $sformatf("%0d tree credits after the walks, expected %0d (push at %0d)", tree_credits, 1 + ahead + behind, offset));
+    if (show)
+      $display("clear_hit: push at %0d of the clear's cycles %0d to %0d, %0d misses behind it: %0d copies and %0d tree credits after the clear, %0d copies wrong",
+               offset, clear_first, clear_last, behind, copies.size(), tree_credits, wrong);
     register_expect(1, 32'h0, $sformatf("PARITY_ERRORS after the walk of the cleared table (push at %0d)", offset));
     register_expect(2, 32'h1, $sformatf("LIMIT_ERRORS after the walk of the cleared table (push at %0d)", offset));
     register_expect(3, {1'b1, 3'b000, CLEAR_SUBLSP, 1'b1, 11'h0},
                     $sformatf("FIRST_ERROR after the walk of the cleared table (push at %0d)", offset));
+    wrong_round = errors != errors_before;
   endtask
 
   task automatic clear_hit();
-    for (int round = 0; round < 4; round++)
-      clear_hit_round(round);
+    bit wrong_round;
+    int first;
+    int last;
+    int rounds;
+    int failed;
+
+    clear_hit_round(AT_CLEAR_FIRST, 0, 0, 32'hC1EA_0003, 1'b1, wrong_round);
+    clear_hit_round(40, 0, 1, 32'hC1EA_0103, 1'b1, wrong_round);
+    clear_hit_round(AT_CLEAR_LAST, 0, 0, 32'hC1EA_0203, 1'b1, wrong_round);
+    clear_hit_round(AT_CLEAR_MIDDLE, 0, TREE_DEPTH - 1, 32'hC1EA_0303, 1'b1, wrong_round);
+
+    // The sweep
+    first  = clear_first;
+    last   = clear_last;
+    rounds = 0;
+    failed = 0;
+    for (int offset = first; offset <= last; offset++) begin
+      clear_hit_round(offset, 0, 0, 32'hC2EA_0000 + 32'(offset << 4), 1'b0, wrong_round);
+      rounds++;
+      failed += int'(wrong_round);
+    end
+    for (int place = 1; place < TREE_DEPTH; place++) begin
+      clear_hit_round(AT_CLEAR_MIDDLE, place, TREE_DEPTH - 1 - place, 32'hC3EA_0000 + 32'(place << 4), 1'b0, wrong_round);
+      rounds++;
+      failed += int'(wrong_round);
+    end
+    $display("clear_hit sweep: the hit alone in each of the clear's cycles %0d to %0d, and in places 2 to %0d of a run of %0d trees: %0d rounds, %0d of them failed",
+             first, last, TREE_DEPTH, TREE_DEPTH, rounds, failed);
   endtask
 
   // Rules of the base revision's ports: a tree during the table clear, a
@@ -420,7 +468,7 @@ module walker_tb;
 
     // A miss pushed while the table clear runs, which goes on for more than
     // 100 cycles after it
-    push_into_clear(40, 1'b0, 11'h0, 16'h0, 32'hC1EA_0001, 0, '0, clear_left);
+    push_into_clear(40, 1'b0, 11'h0, 16'h0, 32'hC1EA_0001, 0, 0, '0, clear_left);
     check(clear_left > 100, $sformatf("clear ended %0d cycles after the push", clear_left));
     wait_copies(1);
     if (copies.size() > 0)
@@ -489,9 +537,13 @@ module walker_tb;
     $finish;
   end
 
-  // Watchdog
+  // Watchdog: clear_hit runs 267 rounds of some 4,500 cycles each, which
+  // end near 1.42 ms at the default period
   initial begin
-    #(50_000.0);
+    if ($test$plusargs("test=clear_hit"))
+      #(3_000_000.0);
+    else
+      #(50_000.0);
     $display("BENCH FAIL watchdog");
     $finish;
   end

@@ -153,9 +153,9 @@ Open:
   antenna rules (`doc/integration.rst`).
 - Mutants caught only by the walker bench do not count at a release; the
   top-level bench cannot decide at the top's ports whether a drop or a
-  STATUS clear in the same cycle wins; the walker bench pushes trees into
-  the table clear at four of its cycles, and a hit only at the head of a
-  back-to-back run (`tb/README.rst`, section 6).
+  STATUS clear in the same cycle wins; the walker bench pushes back-to-back
+  runs of trees into the table clear from two of its cycles alone, and no
+  run holds two hits (`tb/README.rst`, section 6).
 - No release run has been made since 45044f1.
 
 ## ECO revision
