@@ -307,3 +307,123 @@ differs: the base walker's lost reset of ``list_count``
 (``walk_loop.sv:248``, the base twin of the ECO survivor), proved
 equivalent in run 30, was "set aside" in this check and not counted either
 way, so its proof settles close to its time limit.
+
+8 The clear_hit sweep and release runs (runs 32 to 37)
+======================================================
+
+Commits 66865b1 and ef91b85 change the walker bench's ``clear_hit`` run
+(``tb/README.rst``, section 2), and no RTL, constraint, flow script or
+layout. 66865b1 adds a fourth printed round, the hit in the clear's middle
+cycle with seven misses right behind it, so that eight trees fill the tree
+queue during the clear, and makes every round check that the misses'
+release notices come in the order of their pushes and that the walker
+returns one tree credit for each tree pushed. ef91b85 adds a sweep after
+the four rounds: the hit alone in each of the clear's 256 cycles, and a
+run of eight trees from the middle cycle with the hit in each of its
+places 2 to 8, 267 rounds in all. Each new check was seen to fail on a
+copy of the bench with a wrong expectation: a wrong notice order and a
+wrong credit count each fail the seven sweep rounds with misses ahead of
+the hit, and at 66865b1 they failed the fourth round and every round. The lines below are those of ``make walker-clear-hit
+walker-clear-hit-bad`` at ef91b85, the ``ERROR`` lines of the bad input
+left out:
+
+::
+
+    clear_hit: push at 1 of the clear's cycles 1 to 256, 0 misses behind it: 2048 copies and 1 tree credits after the clear, 0 copies wrong
+    clear_hit: push at 40 of the clear's cycles 1 to 256, 1 misses behind it: 2049 copies and 2 tree credits after the clear, 0 copies wrong
+    clear_hit: push at 256 of the clear's cycles 1 to 256, 0 misses behind it: 2048 copies and 1 tree credits after the clear, 0 copies wrong
+    clear_hit: push at 128 of the clear's cycles 1 to 256, 7 misses behind it: 2055 copies and 8 tree credits after the clear, 0 copies wrong
+    clear_hit sweep: the hit alone in each of the clear's cycles 1 to 256, and in places 2 to 8 of a run of 8 trees: 263 rounds, 0 of them failed
+    BENCH PASS
+    clear_hit: push at 1 of the clear's cycles 1 to 255, 0 misses behind it: 1 copies and 1 tree credits after the clear, 1 copies wrong
+    clear_hit: push at 40 of the clear's cycles 1 to 255, 1 misses behind it: 2 copies and 2 tree credits after the clear, 2 copies wrong
+    clear_hit: push at 255 of the clear's cycles 1 to 255, 0 misses behind it: 1 copies and 1 tree credits after the clear, 1 copies wrong
+    clear_hit: push at 128 of the clear's cycles 1 to 255, 7 misses behind it: 8 copies and 8 tree credits after the clear, 8 copies wrong
+    clear_hit sweep: the hit alone in each of the clear's cycles 1 to 255, and in places 2 to 8 of a run of 8 trees: 262 rounds, 262 of them failed
+    BENCH FAIL 1064 errors, first: 1 copies from the cleared table, expected 2048 (push at 1)
+    walker-clear-hit: a hit pushed into the table clear walks the cleared table
+    walker-clear-hit-bad: a clear that stops one row short fails as expected
+
+The sweep passes on the ECO RTL too (``+revision=eco``). ``make THREADS=6
+repl_walker-function`` and ``make THREADS=6 repl_walker_eco-function``
+(``signoff run ... --only lock,design,bench,coverage,mutants``), run one
+after the other in a second checkout of ef91b85 with a build of its own,
+passed every check: 100% of lines in both, 100% and 99.0% of branches, 30
+of 30 mutants in both and 19 of 20 in control logic in both, with the
+walker bench counted. The ECO survivor is still the lost reset of
+``list_count`` (``walk_loop.sv:255``); in the base, its twin
+(``walk_loop.sv:248``), proved equivalent in run 30 and set aside at
+321c436, survived this time (``tb/README.rst``, section 7).
+
+The release bars were then run on every level, one run at a time, with
+``make THREADS=8 RELEASE=--release signoff-LEVEL`` in the build of this
+checkout. No release run had been made since 45044f1.
+
+.. table:: Release runs after release 1.0 (build/signoff/LEVEL-full)
+
+   ==== ==================== ========== ========= =================================
+   Run  Level                Revision   Commit    Verdict
+   ==== ==================== ========== ========= =================================
+   32   ``lsp_slice``        both       66865b1   SIGNOFF PASS
+   33   ``p2mp_top``         base       66865b1   SIGNOFF FAIL (no walker report)
+   34   ``repl_walker``      base       ef91b85   SIGNOFF PASS
+   35   ``repl_walker_eco``  ECO        ef91b85   SIGNOFF PASS
+   36   ``p2mp_top``         base       ef91b85   SIGNOFF PASS
+   37   ``p2mp_top_eco``     ECO        ef91b85   SIGNOFF FAIL (frozen)
+   ==== ==================== ========== ========= =================================
+
+Run 33 failed power, ir, levels and record because the walker's report was
+missing: a release run of ``repl_walker`` at 66865b1 had been stopped in
+order to add the sweep first, and a run empties its folder when it starts,
+so ``build/signoff/repl_walker-full/report.json`` was gone. Every other
+check of run 33 passed. Run 36 repeated it after runs 34 and 35 had
+written the walkers' reports again. Run 32 was not repeated at ef91b85:
+the slice's configuration holds no walker bench, and ef91b85 changes only
+``tb/walker_tb.sv`` and documents. A release run of ``p2mp_top_eco`` at
+66865b1 was stopped as well, before its verdict, for the same reason, and
+run 37 made it at ef91b85. Run 37 failed on its frozen item alone, as run
+22 did: "frozen.start is the final layout itself", the 'tool:' row of
+``signoff/pending``; a release run admits no open item. Its other 30
+checks passed, with the figures of run 22 (setup at SS +163.4 ps, hold at
+FF +9.9 ps, 126.71 mW, 1.86% drop) and run 27's coverage (99.5% of lines,
+98.8% of branches), and 30 of 30 and 20 of 20 mutants.
+
+Every figure of runs 32, 34, 35 and 36 equals that of the release runs 18,
+19, 21 and 20 at 45044f1 (``runs/release-1.0.rst``, section 2): setup at
+SS +216.7, +148.2, +56.4 and +163.4 ps, hold at FF +2.9, +7.0, +7.6 and
++9.9 ps, power 22.19, 36.69, 36.72 and 126.69 mW, drop 0.12, 0.31, 0.31
+and 1.86%, cell area 1,380.9, 917.8, 921.2 and 2,053.6 um2, and 107 ECO
+instances (107 added, 0 moved, 79 removed, 407 nets rerouted), with one
+exception. The base walker's mutant figures by its top-level bench alone,
+which is what binds at a release, are 29 of 30 (96.7%) and 18 of 20 in
+control logic (90.0%), where run 19 had 19 of 20 (95.0%): the lost reset
+of ``list_count`` survived, as in the ECO walker (runs 21 and 35). The
+other two survivors of each walker run are those that only the walker
+bench catches (``walker_cfg.sv:195`` and ``walk_loop.sv:105`` in the base,
+``:199`` and ``:105`` in the ECO revision). The bars are 26 of 30 and 14 of
+20. Excerpts of the console output:
+
+::
+
+    SIGNOFF PASS lsp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  slack        36 of 36 items passed, 77 s
+    PASS  mutants      2 of 2 items passed, 1771 s
+    PASS  faults       3 of 3 items passed, 895 s
+    SIGNOFF PASS repl_walker: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  frozen       6 of 6 items passed, 56 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS repl_walker_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    ERROR power        0 of 1 items passed, 1780 s
+            error run: macro.report: there is no file build/signoff/repl_walker-full/report.json
+    SIGNOFF FAIL p2mp_top (not signed off): 27 passed; failed: power, ir, levels, record; not applicable: frozen, antenna, rebuilt
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 464 s
+    SIGNOFF PASS p2mp_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    ERROR frozen       0 of 1 items passed, 14 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    SIGNOFF FAIL p2mp_top_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+Release 1.0 stays commit 45044f1: these runs judge the same layouts with
+the later benches, and ``p2mp_top_eco`` is still not signed off (its
+frozen item, section 2).
+

@@ -53,6 +53,12 @@ stage does not give.
    29   walker ECO   40dabec   sign-off      +56.4      0     +7.6   0        0      921     post-release.rst
    30   repl_walker  c212807   sign-off      +148.2     0     +7.0   0 (4)    0      918     post-release.rst
    31   walker ECO   c212807   sign-off      +56.4      0     +7.6   0        0      921     post-release.rst
+   32   lsp_slice    66865b1   release       +216.7     0     +2.9   0        0      1,381   post-release.rst
+   33   p2mp_top     66865b1   release (6)   +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
+   34   repl_walker  ef91b85   release       +148.2     0     +7.0   0 (4)    0      918     post-release.rst
+   35   walker ECO   ef91b85   release       +56.4      0     +7.6   0        0      921     post-release.rst
+   36   p2mp_top     ef91b85   release       +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
+   37   top ECO      ef91b85   release       +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
    ==== ============ ========= ============= ========== ===== ====== ======== ====== ======= ==========================
 
 (1) No real overflow, but 15,948 tracks over the adjusted capacity on 10,285
@@ -71,6 +77,10 @@ from a sign-off run.
 (5) Whole run with ``--record``, which wrote the ECO levels' rows of
 ``signoff.csv``. "walker ECO" is ``repl_walker_eco`` and "top ECO"
 ``p2mp_top_eco``.
+
+(6) SIGNOFF FAIL on power, ir, levels and record alone, because the
+walker's report had been emptied by a stopped run; every other check
+passed, and run 36 repeated it (``post-release.rst``, section 8).
 
 Flat timing across the hierarchy at ea1ca8d is in ``flat-timing.rst``, and
 that of both revisions at 45044f1 in ``release-1.0.rst`` and at 34c61cc in

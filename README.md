@@ -118,18 +118,32 @@ stops one row short, which the `ports` run passes. Its figures are in
 Commits c4f6859 and 51f3117 push that hit at three points of the clear
 (its first cycle, 40 cycles in with a miss right behind it, and its last
 cycle); runs 30 and 31 at c212807 are SIGNOFF PASS with the same figures
-(`runs/post-release.rst`, section 7).
+(`runs/post-release.rst`, section 7). Commits 66865b1 and ef91b85 add a
+round in which eight trees fill the tree queue during the clear, checks of
+the misses' release order and of the tree credits, and a sweep that pushes
+the hit into each of the clear's 256 cycles and into each place of a run
+of eight trees (`runs/post-release.rst`, section 8).
+
+Release runs were made again after these changes, one level at a time:
+`lsp_slice` at 66865b1 (run 32) and `repl_walker`, `repl_walker_eco` and
+`p2mp_top` at ef91b85 (runs 34 to 36) are SIGNOFF PASS with the release
+bars and the figures of release 1.0, but for one more surviving base
+walker mutant (below). Run 33 (`p2mp_top` at 66865b1) failed only because
+a stopped walker run had emptied the walker's report, and run 36 repeated
+it. Run 37 (`p2mp_top_eco` at ef91b85) fails on its frozen item alone, as
+run 22 did. Release 1.0 stays commit 45044f1.
 
 ## Closed and open
 
-Closed, each with SIGNOFF PASS in its latest whole run: `lsp_slice` (run
-23, 34c61cc), `repl_walker` (run 30, c212807), `p2mp_top` (run 25,
-34c61cc) and `repl_walker_eco` (run 31, c212807), each also SIGNOFF PASS
-in the release runs 18, 19, 20 and 21 at 45044f1. Flat timing, clock
+Closed, each with SIGNOFF PASS in its latest whole run, which is a
+release run: `lsp_slice` (run 32, 66865b1), `repl_walker` (run 34,
+ef91b85), `repl_walker_eco` (run 35, ef91b85) and `p2mp_top` (run 36,
+ef91b85), each also SIGNOFF PASS in the release runs 18, 19, 21 and 20 at
+45044f1. Flat timing, clock
 arrival, the scan shift simulation, the four-state reset check, the
 layout-target check, the top's unchanged-DEF check and the two walker-bench
 checks pass on both revisions, each with its bad input failing (runs 23 to
-27 at 34c61cc; `make walker-clear-hit` and its bad input at c212807). The
+27 at 34c61cc; `make walker-clear-hit` and its bad input at ef91b85). The
 six findings of the ECO review (E1 to E6) and every finding of the design
 review have covering runs (`doc/design_review.rst`).
 
@@ -137,15 +151,19 @@ Open:
 
 - `p2mp_top_eco` is not signed off. Its frozen check refuses a start equal
   to the final layout, and the ECO leaves the top's DEF as the base's: 0 of
-  1 items in runs 17, 22 and 27 (45044f1, 34c61cc), SIGNOFF OPEN in run 27.
+  1 items in runs 17, 22, 27 and 37 (45044f1, 34c61cc, ef91b85), SIGNOFF
+  OPEN in run 27 and SIGNOFF FAIL in the release runs 22 and 37.
   The item is in `signoff/pending` with a reason that starts with 'tool:';
   `make eco-top-unchanged` stands in. Every other check of that level
-  passed in run 27.
-- One mutant of the ECO walker survives in runs 26, 29 and 31 (the lost
-  reset of `list_count`, `walk_loop.sv:255`): 19 of 20 control mutants
-  caught, above the bar of 14. Every hit clears the counter before it is used, so no
-  output shows the reset value; signoff's proof of that did not settle in
-  its time (`tb/README.rst`, section 10).
+  passed in runs 27 and 37.
+- One mutant of the ECO walker survives in runs 26, 29, 31 and 35 (the
+  lost reset of `list_count`, `walk_loop.sv:255`): 19 of 20 control
+  mutants caught with the walker bench, above the bar of 14. Its base twin
+  (`walk_loop.sv:248`), proved equivalent in run 30, survived in run 34
+  and in the function check at ef91b85. Every hit clears the counter
+  before it is used, so no output shows the reset value; signoff's proof
+  of that does not always settle in its time (`tb/README.rst`, sections 7
+  and 10).
 - Hold at FF is thin in the slice (+2.9 ps in runs 18 and 23), and the
   flat timing of both revisions has the same worst hold path.
 - Power and IR drop rest on typical-only SRAM views; DRC covers sampled
@@ -156,7 +174,6 @@ Open:
   STATUS clear in the same cycle wins; the walker bench pushes back-to-back
   runs of trees into the table clear from two of its cycles alone, and no
   run holds two hits (`tb/README.rst`, section 6).
-- No release run has been made since 45044f1.
 
 ## ECO revision
 
