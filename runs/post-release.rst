@@ -321,11 +321,12 @@ returns one tree credit for each tree pushed. ef91b85 adds a sweep after
 the four rounds: the hit alone in each of the clear's 256 cycles, and a
 run of eight trees from the middle cycle with the hit in each of its
 places 2 to 8, 267 rounds in all. Each new check was seen to fail on a
-copy of the bench with a wrong expectation: a wrong notice order and a
-wrong credit count each fail the seven sweep rounds with misses ahead of
-the hit, and at 66865b1 they failed the fourth round and every round. The lines below are those of ``make walker-clear-hit
-walker-clear-hit-bad`` at ef91b85, the ``ERROR`` lines of the bad input
-left out:
+copy of the bench with a wrong expectation: at ef91b85 a wrong notice
+order and a wrong credit count each fail the seven sweep rounds with
+misses ahead of the hit; at 66865b1 the wrong order failed the fourth
+round and the wrong credit count every round. The lines below are those
+of ``make walker-clear-hit walker-clear-hit-bad`` at ef91b85, the
+``ERROR`` lines of the bad input left out:
 
 ::
 
@@ -353,7 +354,9 @@ of 30 mutants in both and 19 of 20 in control logic in both, with the
 walker bench counted. The ECO survivor is still the lost reset of
 ``list_count`` (``walk_loop.sv:255``); in the base, its twin
 (``walk_loop.sv:248``), proved equivalent in run 30 and set aside at
-321c436, survived this time (``tb/README.rst``, section 7).
+321c436, survived this time (``tb/README.rst``, section 7). A release
+run does not run the walker bench, so the sweep ran in these function
+checks and in ``make walker-clear-hit``, not in the release runs below.
 
 The release bars were then run on every level, one run at a time, with
 ``make THREADS=8 RELEASE=--release signoff-LEVEL`` in the build of this

@@ -139,12 +139,11 @@ Closed, each with SIGNOFF PASS in its latest whole run, which is a
 release run: `lsp_slice` (run 32, 66865b1), `repl_walker` (run 34,
 ef91b85), `repl_walker_eco` (run 35, ef91b85) and `p2mp_top` (run 36,
 ef91b85), each also SIGNOFF PASS in the release runs 18, 19, 21 and 20 at
-45044f1. Flat timing, clock
-arrival, the scan shift simulation, the four-state reset check, the
-layout-target check, the top's unchanged-DEF check and the two walker-bench
-checks pass on both revisions, each with its bad input failing (runs 23 to
-27 at 34c61cc; `make walker-clear-hit` and its bad input at ef91b85). The
-six findings of the ECO review (E1 to E6) and every finding of the design
+45044f1. Flat timing, clock arrival, the scan shift simulation, the
+four-state reset check, the layout-target check, the top's unchanged-DEF
+check and the two walker-bench checks pass on both revisions, each with
+its bad input failing (runs 23 to 27 at 34c61cc; `make walker-clear-hit`
+and its bad input at ef91b85). The six findings of the ECO review (E1 to E6) and every finding of the design
 review have covering runs (`doc/design_review.rst`).
 
 Open:
@@ -164,8 +163,9 @@ Open:
   before it is used, so no output shows the reset value; signoff's proof
   of that does not always settle in its time (`tb/README.rst`, sections 7
   and 10).
-- Hold at FF is thin in the slice (+2.9 ps in runs 18 and 23), and the
-  flat timing of both revisions has the same worst hold path.
+- Hold at FF is thin in the slice (+2.9 ps in runs 18, 23 and 32, at
+  45044f1, 34c61cc and 66865b1), and the flat timing of both revisions
+  has the same worst hold path.
 - Power and IR drop rest on typical-only SRAM views; DRC covers sampled
   windows, LVS traces metal to pins without devices, and the kit has no
   antenna rules (`doc/integration.rst`).
