@@ -176,23 +176,33 @@ module walker_tb;
     check(clear_first > 0 && edges < 1000, "no table clear after the core reset");
   endtask
 
-  // Core reset, and a run of trees valid back to back from the falling
-  // edge OFFSET after its release, while the table clear runs: AHEAD
-  // misses, the tree, and BEHIND misses, one in each cycle. The misses'
-  // handles count up from MISS_HANDLE in the order of their pushes. Returns
+  // Core reset, and a run of LENGTH trees valid back to back from the
+  // falling edge OFFSET after its release, while the table clear runs, one
+  // in each cycle: a hit on ROOT with SUBLSP in each place K of the run
+  // whose bit HITS[K] is set, and a miss in each other place. The hits'
+  // handles count up from HANDLE in steps of 100h, and the misses' from
+  // MISS_HANDLE in steps of 1, each in the order of their pushes. Returns
   // at the clear's end, with CLEAR_LEFT the cycles that the clear ran after
   // the last push.
-  task automatic push_into_clear(int offset, bit hit, bit [10:0] root, bit [15:0] sublsp, bit [31:0] handle,
-                                 int ahead, int behind, bit [31:0] miss_handle, output int clear_left);
+  task automatic push_into_clear(int offset, bit [10:0] root, bit [15:0] sublsp, bit [31:0] handle,
+                                 int length, bit [TREE_DEPTH-1:0] hits, bit [31:0] miss_handle,
+                                 output int clear_left);
+    int hits_pushed;
+    int misses_pushed;
     reset_walker();
     repeat (offset) @(negedge clk);
-    tree_valid = 1'b1;
-    for (int k = 0; k <= ahead + behind; k++) begin
+    tree_valid    = 1'b1;
+    hits_pushed   = 0;
+    misses_pushed = 0;
+    for (int k = 0; k < length; k++) begin
       check(cfg_busy === 1'b1, $sformatf("walker not busy %0d cycles into its clear", offset + k));
-      if (k == ahead)
-        tree_data = {hit, root, sublsp, handle};
-      else
-        tree_data = {1'b0, 11'h0, 16'h0, miss_handle + 32'(k < ahead ? k : k - 1)};
+      if (hits[k]) begin
+        tree_data = {1'b1, root, sublsp, handle + 32'(hits_pushed << 8)};
+        hits_pushed++;
+      end else begin
+        tree_data = {1'b0, 11'h0, 16'h0, miss_handle + 32'(misses_pushed)};
+        misses_pushed++;
+      end
       @(negedge clk);
     end
     tree_valid = 1'b0;
@@ -325,24 +335,24 @@ module walker_tb;
 
   // Node CLEAR_ROOT lies in row 255 of its bank, the last row the clear
   // writes. It is written with a one-node list before a second reset, and a
-  // hit on it is pushed into the clear that follows. The walker must hold
-  // the tree until the clear ends and then walk the cleared table: the root
-  // and every later read see the zero word, whose link, label and sibling
-  // are 0 and whose last flag is 0, so the walk loops on node 0 and the
-  // walk-length limit ends it (doc/interface.rst section 5.2) with
-  // WALK_LIMIT copies of link 0 and label 0, the last of them flagged, and
-  // one limit error on node 0. The misses pushed with the hit give their
-  // release notices in the order of their pushes, those pushed before the
-  // hit ahead of the walk and those after it behind it, and the walker
-  // returns one tree credit for each tree pushed.
+  // run of trees with one or two hits on it is pushed into the clear that
+  // follows. The walker must hold the trees until the clear ends and then
+  // walk the cleared table: the root and every later read see the zero
+  // word, whose link, label and sibling are 0 and whose last flag is 0, so
+  // each hit's walk loops on node 0 and the walk-length limit ends it
+  // (doc/interface.rst section 5.2) with WALK_LIMIT copies of link 0 and
+  // label 0, the last of them flagged, and one limit error on node 0. The
+  // walks and the misses' release notices come in the order of the pushes,
+  // and the walker returns one tree credit for each tree pushed.
   //
-  // Four rounds print their figures: the hit in the clear's first cycle,
-  // 40 cycles after the reset's release with a miss right behind it, in
-  // its last cycle, in which row 255 is written, and in its middle cycle
-  // with TREE_DEPTH - 1 misses behind it, so that the clear fills the tree
-  // queue. The sweep that follows pushes the hit alone in every cycle of
-  // the clear, and a run of TREE_DEPTH trees from the middle cycle with
-  // the hit in each of the later places of the run.
+  // Four rounds print their figures: the hit alone in the clear's first
+  // cycle, 40 cycles after the reset's release with a miss right behind it,
+  // alone in its last cycle, in which row 255 is written, and in its middle
+  // cycle with TREE_DEPTH - 1 misses behind it, so that the clear fills the
+  // tree queue. The sweep that follows pushes the hit alone in every cycle
+  // of the clear, and runs of 2 to TREE_DEPTH trees from the middle cycle
+  // with the hit in each place of the run, and with two hits in each pair
+  // of places.
   localparam bit [10:0] CLEAR_ROOT   = 11'h7FF;
   localparam bit [15:0] CLEAR_SUBLSP = 16'h0C1E;
   localparam int        CLEAR_COPIES = p2mp_model_pkg::WALK_LIMIT;
@@ -353,23 +363,45 @@ module walker_tb;
   localparam int AT_CLEAR_MIDDLE = -2;
   localparam int AT_CLEAR_LAST   = -3;
 
-  // One round, with the first push at OFFSET cycles after the reset's
-  // release or at one of the cycles above; WRONG_ROUND is set when any
-  // check of the round fails.
-  task automatic clear_hit_round(int offset, int ahead, int behind, bit [31:0] handle, bit show,
-                                 output bit wrong_round);
+  // One round: a run of LENGTH trees with hits in the places whose bits of
+  // HITS are set, the first pushed OFFSET cycles after the reset's release
+  // or in one of the cycles above; WRONG_ROUND is set when any check of the
+  // round fails.
+  task automatic clear_hit_round(int offset, int length, bit [TREE_DEPTH-1:0] hits, bit [31:0] handle,
+                                 bit show, output bit wrong_round);
     bit [31:0] miss_handle;
+    bit [79:0] expected[$];
     int        errors_before;
-    int        expected_copies;
+    int        hit_count;
+    int        misses;
+    int        behind;
     int        clear_left;
     int        waited;
     int        sent;
     int        wrong;
-    bit [79:0] expected;
+
+    // The copy stream that the round must give: for each place of the run
+    // in push order, a hit's walk or a miss's release notice
+    errors_before = errors;
+    miss_handle   = handle + 32'd1;
+    hit_count     = 0;
+    misses        = 0;
+    behind        = 0;
+    for (int k = 0; k < length; k++) begin
+      if (hits[k]) begin
+        for (int c = 0; c < CLEAR_COPIES; c++)
+          expected.push_back(make_copy(handle + 32'(hit_count << 8), 6'd0, 20'h0, 20'h0, c == CLEAR_COPIES - 1));
+        hit_count++;
+        behind = 0;
+      end else begin
+        expected.push_back(release_notice(miss_handle + 32'(misses)));
+        misses++;
+        behind++;
+      end
+    end
 
     // The one-node list written after a whole clear, then a second reset
-    // with the hit pushed into its clear
-    errors_before = errors;
+    // with the run pushed into its clear
     reset_and_clear();
     if (offset == AT_CLEAR_FIRST)
       offset = clear_first;
@@ -377,18 +409,16 @@ module walker_tb;
       offset = (clear_first + clear_last) / 2;
     else if (offset == AT_CLEAR_LAST)
       offset = clear_last;
-    miss_handle     = handle + 32'd1;
-    expected_copies = CLEAR_COPIES + ahead + behind;
     node_write(CLEAR_ROOT, make_node(6'd7, 20'hC1EA7, 11'h0, 11'h0, 1'b1, 1'b0));
-    push_into_clear(offset, 1'b1, CLEAR_ROOT, CLEAR_SUBLSP, handle, ahead, behind, miss_handle, clear_left);
-    check(clear_left == clear_last - offset - ahead - behind,
+    push_into_clear(offset, CLEAR_ROOT, CLEAR_SUBLSP, handle, length, hits, miss_handle, clear_left);
+    check(clear_left == clear_last - offset - (length - 1),
           $sformatf("clear ended %0d cycles after the push at %0d, expected at cycle %0d", clear_left, offset, clear_last));
 
-    // The walk over the cleared table, until it has sent its copies or has
-    // sent none for 100 cycles
+    // The walks over the cleared table, until they have sent their copies
+    // or have sent none for 100 cycles
     waited = 0;
     sent   = 0;
-    while (copies.size() < expected_copies && waited < 100) begin
+    while (copies.size() < expected.size() && waited < 100) begin
       @(negedge clk);
       if (copies.size() != sent) begin
         sent   = copies.size();
@@ -398,31 +428,25 @@ module walker_tb;
       end
     end
     repeat (20) @(negedge clk);
-    check(copies.size() == expected_copies,
+    check(copies.size() == expected.size(),
           $sformatf("%0d copies from the cleared table, expected %0d (push at %0d)",
-                    copies.size(), expected_copies, offset));
+                    copies.size(), expected.size(), offset));
     wrong = 0;
     foreach (copies[i]) begin
-      if (i < ahead)
-        expected = release_notice(miss_handle + 32'(i));
-      else if (i < ahead + CLEAR_COPIES)
-        expected = make_copy(handle, 6'd0, 20'h0, 20'h0, i == ahead + CLEAR_COPIES - 1);
-      else
-        expected = release_notice(miss_handle + 32'(i - CLEAR_COPIES));
-      if (copies[i] != expected) begin
+      if (i >= expected.size() || copies[i] != expected[i]) begin
         if (wrong == 0)
-          fail($sformatf("copy %0d is %020h, expected %020h (push at %0d, %0d misses before the hit)",
-                         i, copies[i], expected, offset, ahead));
+          fail($sformatf("copy %0d is %020h, expected %020h (push at %0d, run of %0d trees with hits %b)",
+                         i, copies[i], i < expected.size() ? expected[i] : 80'h0, offset, length, hits));
         wrong++;
       end
     end
-    check(tree_credits == 1 + ahead + behind,
-          $sformatf("%0d tree credits after the walks, expected %0d (push at %0d)", tree_credits, 1 + ahead + behind, offset));
+    check(tree_credits == length,
+          $sformatf("%0d tree credits after the walks, expected %0d (push at %0d)", tree_credits, length, offset));
     if (show)
       $display("clear_hit: push at %0d of the clear's cycles %0d to %0d, %0d misses behind it: %0d copies and %0d tree credits after the clear, %0d copies wrong",
                offset, clear_first, clear_last, behind, copies.size(), tree_credits, wrong);
     register_expect(1, 32'h0, $sformatf("PARITY_ERRORS after the walk of the cleared table (push at %0d)", offset));
-    register_expect(2, 32'h1, $sformatf("LIMIT_ERRORS after the walk of the cleared table (push at %0d)", offset));
+    register_expect(2, 32'(hit_count), $sformatf("LIMIT_ERRORS after the walk of the cleared table (push at %0d)", offset));
     register_expect(3, {1'b1, 3'b000, CLEAR_SUBLSP, 1'b1, 11'h0},
                     $sformatf("FIRST_ERROR after the walk of the cleared table (push at %0d)", offset));
     wrong_round = errors != errors_before;
@@ -435,28 +459,53 @@ module walker_tb;
     int rounds;
     int failed;
 
-    clear_hit_round(AT_CLEAR_FIRST, 0, 0, 32'hC1EA_0003, 1'b1, wrong_round);
-    clear_hit_round(40, 0, 1, 32'hC1EA_0103, 1'b1, wrong_round);
-    clear_hit_round(AT_CLEAR_LAST, 0, 0, 32'hC1EA_0203, 1'b1, wrong_round);
-    clear_hit_round(AT_CLEAR_MIDDLE, 0, TREE_DEPTH - 1, 32'hC1EA_0303, 1'b1, wrong_round);
+    clear_hit_round(AT_CLEAR_FIRST, 1, 'b1, 32'hC1EA_0003, 1'b1, wrong_round);
+    clear_hit_round(40, 2, 'b1, 32'hC1EA_0103, 1'b1, wrong_round);
+    clear_hit_round(AT_CLEAR_LAST, 1, 'b1, 32'hC1EA_0203, 1'b1, wrong_round);
+    clear_hit_round(AT_CLEAR_MIDDLE, TREE_DEPTH, 'b1, 32'hC1EA_0303, 1'b1, wrong_round);
 
-    // The sweep
+    // The sweep: the hit alone in every cycle of the clear
     first  = clear_first;
     last   = clear_last;
     rounds = 0;
     failed = 0;
     for (int offset = first; offset <= last; offset++) begin
-      clear_hit_round(offset, 0, 0, 32'hC2EA_0000 + 32'(offset << 4), 1'b0, wrong_round);
+      clear_hit_round(offset, 1, 'b1, 32'hC2EA_0000 + 32'(offset << 4), 1'b0, wrong_round);
       rounds++;
       failed += int'(wrong_round);
     end
-    for (int place = 1; place < TREE_DEPTH; place++) begin
-      clear_hit_round(AT_CLEAR_MIDDLE, place, TREE_DEPTH - 1 - place, 32'hC3EA_0000 + 32'(place << 4), 1'b0, wrong_round);
-      rounds++;
-      failed += int'(wrong_round);
-    end
-    $display("clear_hit sweep: the hit alone in each of the clear's cycles %0d to %0d, and in places 2 to %0d of a run of %0d trees: %0d rounds, %0d of them failed",
-             first, last, TREE_DEPTH, TREE_DEPTH, rounds, failed);
+    $display("clear_hit sweep: the hit alone in each of the clear's cycles %0d to %0d: %0d rounds, %0d of them failed",
+             first, last, rounds, failed);
+
+    // Runs of 2 to TREE_DEPTH trees from the middle cycle with the hit in
+    // each place, but for the first place of the longest run, which the
+    // fourth printed round pushes
+    rounds = 0;
+    failed = 0;
+    for (int length = 2; length <= TREE_DEPTH; length++)
+      for (int place = 0; place < length; place++)
+        if (length < TREE_DEPTH || place > 0) begin
+          clear_hit_round(AT_CLEAR_MIDDLE, length, TREE_DEPTH'(1) << place,
+                          32'hC3EA_0000 + 32'(length << 12) + 32'(place << 4), 1'b0, wrong_round);
+          rounds++;
+          failed += int'(wrong_round);
+        end
+    $display("clear_hit sweep: one hit in each place of runs of 2 to %0d trees from the middle cycle: %0d rounds, %0d of them failed",
+             TREE_DEPTH, rounds, failed);
+
+    // The same runs with two hits, in each pair of places
+    rounds = 0;
+    failed = 0;
+    for (int length = 2; length <= TREE_DEPTH; length++)
+      for (int place = 0; place < length; place++)
+        for (int second = place + 1; second < length; second++) begin
+          clear_hit_round(AT_CLEAR_MIDDLE, length, (TREE_DEPTH'(1) << place) | (TREE_DEPTH'(1) << second),
+                          32'hC4EA_0000 + 32'(length << 12) + 32'(place << 4) + 32'(second << 8), 1'b0, wrong_round);
+          rounds++;
+          failed += int'(wrong_round);
+        end
+    $display("clear_hit sweep: two hits in each pair of places of runs of 2 to %0d trees from the middle cycle: %0d rounds, %0d of them failed",
+             TREE_DEPTH, rounds, failed);
   endtask
 
   // Rules of the base revision's ports: a tree during the table clear, a
@@ -468,7 +517,7 @@ module walker_tb;
 
     // A miss pushed while the table clear runs, which goes on for more than
     // 100 cycles after it
-    push_into_clear(40, 1'b0, 11'h0, 16'h0, 32'hC1EA_0001, 0, 0, '0, clear_left);
+    push_into_clear(40, 11'h0, 16'h0, '0, 1, '0, 32'hC1EA_0001, clear_left);
     check(clear_left > 100, $sformatf("clear ended %0d cycles after the push", clear_left));
     wait_copies(1);
     if (copies.size() > 0)
@@ -537,11 +586,11 @@ module walker_tb;
     $finish;
   end
 
-  // Watchdog: clear_hit runs 267 rounds of some 4,500 cycles each, which
-  // end near 1.42 ms at the default period
+  // Watchdog: clear_hit runs 378 rounds of some 4,500 to 7,000 cycles each,
+  // which end near 2.35 ms at the default period
   initial begin
     if ($test$plusargs("test=clear_hit"))
-      #(3_000_000.0);
+      #(4_000_000.0);
     else
       #(50_000.0);
     $display("BENCH FAIL watchdog");
