@@ -430,3 +430,60 @@ Release 1.0 stays commit 45044f1: these runs judge the same layouts with
 the later benches, and ``p2mp_top_eco`` is still not signed off (its
 frozen item, section 2).
 
+
+9 Runs of every length and two hits in the clear_hit sweep
+==========================================================
+
+Commit fd3a360 changes the walker bench's ``clear_hit`` run
+(``tb/README.rst``, section 2), and no RTL, constraint, flow script or
+layout. A round now pushes a run of one to eight trees into the table
+clear, with one or two hits on node 7FF (hex) and misses in the other
+places, and checks the whole copy stream against the pushes in order:
+each hit's 2,048 copies under its own handle, each miss's release notice,
+one tree credit for each tree and one limit error for each hit. After the
+four printed rounds and the 256 rounds of the hit alone, the sweep pushes
+runs of two to eight trees from the clear's middle cycle with one hit in
+each place (34 rounds; the first place of a run of eight is the fourth
+printed round) and with two hits in each pair of places (84 rounds), 378
+rounds in all. The run ends near 2.35 ms of simulated time; the watchdog
+of this test was raised from 3 to 4 ms. Each new check was seen to fail
+on a copy of the bench with a wrong expectation: a limit count of 1 after
+every round fails the 84 two-hit rounds, and the second hit's walk
+expected under the first hit's handle fails them too. The lines below are
+those of ``make walker-clear-hit walker-clear-hit-bad`` at fd3a360, the
+``ERROR`` lines of the bad input left out:
+
+::
+
+    clear_hit: push at 1 of the clear's cycles 1 to 256, 0 misses behind it: 2048 copies and 1 tree credits after the clear, 0 copies wrong
+    clear_hit: push at 40 of the clear's cycles 1 to 256, 1 misses behind it: 2049 copies and 2 tree credits after the clear, 0 copies wrong
+    clear_hit: push at 256 of the clear's cycles 1 to 256, 0 misses behind it: 2048 copies and 1 tree credits after the clear, 0 copies wrong
+    clear_hit: push at 128 of the clear's cycles 1 to 256, 7 misses behind it: 2055 copies and 8 tree credits after the clear, 0 copies wrong
+    clear_hit sweep: the hit alone in each of the clear's cycles 1 to 256: 256 rounds, 0 of them failed
+    clear_hit sweep: one hit in each place of runs of 2 to 8 trees from the middle cycle: 34 rounds, 0 of them failed
+    clear_hit sweep: two hits in each pair of places of runs of 2 to 8 trees from the middle cycle: 84 rounds, 0 of them failed
+    BENCH PASS
+    walker-clear-hit: a hit pushed into the table clear walks the cleared table
+    clear_hit: push at 1 of the clear's cycles 1 to 255, 0 misses behind it: 1 copies and 1 tree credits after the clear, 1 copies wrong
+    clear_hit: push at 40 of the clear's cycles 1 to 255, 1 misses behind it: 2 copies and 2 tree credits after the clear, 2 copies wrong
+    clear_hit: push at 255 of the clear's cycles 1 to 255, 0 misses behind it: 1 copies and 1 tree credits after the clear, 1 copies wrong
+    clear_hit: push at 128 of the clear's cycles 1 to 255, 7 misses behind it: 8 copies and 8 tree credits after the clear, 8 copies wrong
+    clear_hit sweep: the hit alone in each of the clear's cycles 1 to 255: 255 rounds, 255 of them failed
+    clear_hit sweep: one hit in each place of runs of 2 to 8 trees from the middle cycle: 34 rounds, 34 of them failed
+    clear_hit sweep: two hits in each pair of places of runs of 2 to 8 trees from the middle cycle: 84 rounds, 84 of them failed
+    BENCH FAIL 1508 errors, first: 1 copies from the cleared table, expected 2048 (push at 1)
+    walker-clear-hit-bad: a clear that stops one row short fails as expected
+
+The whole run passes on the ECO RTL too (``+revision=eco``, by a direct
+call of the simulator on the patched copy). ``make THREADS=6
+repl_walker-function`` and ``make THREADS=6 repl_walker_eco-function``,
+run side by side in a second checkout of fd3a360 with a build of its own,
+passed every check with the figures of section 8: 100% of lines in both,
+100% and 99.0% of branches, 30 of 30 mutants in both and 19 of 20 in
+control logic in both with the walker bench counted, and 29 of 30 and 18
+of 20 by the top-level bench alone. The survivors are the lost resets of
+``list_count`` (``walk_loop.sv:248`` in the base, ``:255`` in the ECO
+revision; ``tb/README.rst``, section 7). The longer sweep adds no catch to
+these figures. A release run does not run the walker bench, so these
+function checks and ``make walker-clear-hit`` are where the longer sweep
+ran.

@@ -122,7 +122,10 @@ cycle); runs 30 and 31 at c212807 are SIGNOFF PASS with the same figures
 round in which eight trees fill the tree queue during the clear, checks of
 the misses' release order and of the tree credits, and a sweep that pushes
 the hit into each of the clear's 256 cycles and into each place of a run
-of eight trees (`runs/post-release.rst`, section 8).
+of eight trees (`runs/post-release.rst`, section 8). Commit fd3a360
+extends the sweep to runs of two to eight trees from the clear's middle
+cycle, with one hit in each place and two hits in each pair of places
+(`runs/post-release.rst`, section 9).
 
 Release runs were made again after these changes, one level at a time:
 `lsp_slice` at 66865b1 (run 32) and `repl_walker`, `repl_walker_eco` and
@@ -173,7 +176,7 @@ Open:
   top-level bench cannot decide at the top's ports whether a drop or a
   STATUS clear in the same cycle wins; the walker bench pushes back-to-back
   runs of trees into the table clear from two of its cycles alone, and no
-  run holds two hits (`tb/README.rst`, section 6).
+  run holds more than two hits (`tb/README.rst`, section 6).
 
 ## ECO revision
 
