@@ -264,7 +264,10 @@ views-manifest:
 	@mv $(VIEWS_MANIFEST).new $(VIEWS_MANIFEST)
 	@echo "views-manifest: $(VIEWS_MANIFEST) written from $(VIEWS)"
 
-# The manifest must fail on a missing and on an empty folder.
+# The manifest must fail on a missing and on an empty folder, on a GDS
+# stream cut short and on a SPEF without its date line, and one GDS stream
+# written at two dates must give two SHA-256 digests but one digest without
+# dates (tests/cases/views/tiny_gds.py writes the streams).
 views-manifest-bad:
 	@rm -rf $(BUILD)/views-bad
 	@mkdir -p $(BUILD)/views-bad/empty
@@ -274,7 +277,29 @@ views-manifest-bad:
 	@if $(PYTHON) flow/view_manifest.py $(BUILD)/views-bad/empty --revision bad > /dev/null; then \
 	  echo "views-manifest-bad: an empty folder passed"; exit 1; \
 	fi
-	@echo "views-manifest-bad: the missing and the empty folder fail as expected"
+	@mkdir -p $(BUILD)/views-bad/dated-1 $(BUILD)/views-bad/dated-2 $(BUILD)/views-bad/cut $(BUILD)/views-bad/undated
+	@$(PYTHON) tests/cases/views/tiny_gds.py $(BUILD)/views-bad/dated-1/tiny.gds --date 2026-12-01-10-00-00
+	@$(PYTHON) tests/cases/views/tiny_gds.py $(BUILD)/views-bad/dated-2/tiny.gds --date 2027-01-02-11-30-45
+	@$(PYTHON) tests/cases/views/tiny_gds.py $(BUILD)/views-bad/cut/tiny.gds --date 2026-12-01-10-00-00 --cut 2
+	@printf '*SPEF "ieee 1481-1999"\n*DESIGN "tiny"\n' > $(BUILD)/views-bad/undated/tiny.spef
+	@for folder in cut undated; do \
+	  if $(PYTHON) flow/view_manifest.py $(BUILD)/views-bad/$$folder --revision bad > /dev/null; then \
+	    echo "views-manifest-bad: the $$folder file passed"; exit 1; \
+	  fi; \
+	done
+	@for folder in dated-1 dated-2; do \
+	  $(PYTHON) flow/view_manifest.py $(BUILD)/views-bad/$$folder --revision bad | grep 'tiny.gds' | \
+	    awk '{ print $$3 > "$(BUILD)/views-bad/" f ".digest"; print $$4 > "$(BUILD)/views-bad/" f ".dateless" }' f=$$folder; \
+	done
+	@test -s $(BUILD)/views-bad/dated-1.digest && test -s $(BUILD)/views-bad/dated-1.dateless \
+	  || { echo "views-manifest-bad: no digests of the dated GDS"; exit 1; }
+	@if cmp -s $(BUILD)/views-bad/dated-1.digest $(BUILD)/views-bad/dated-2.digest; then \
+	  echo "views-manifest-bad: two GDS dates gave one SHA-256"; exit 1; \
+	fi
+	@cmp -s $(BUILD)/views-bad/dated-1.dateless $(BUILD)/views-bad/dated-2.dateless \
+	  || { echo "views-manifest-bad: the digest without dates differs between two GDS dates"; exit 1; }
+	@echo "views-manifest-bad: the missing and the empty folder, a cut GDS and an undated SPEF fail as expected,"
+	@echo "views-manifest-bad: and one GDS written at two dates gives one digest without dates"
 
 # ============================================================================
 # Continuous integration

@@ -416,8 +416,12 @@ listed below.
    ============================== =========== ================================================
 
 ``make views-manifest REVISION=base`` then writes ``runs/views-base.rst``
-with the size and SHA-256 digest of every file of the folder. It fails on a
-missing or empty folder.
+with the size and SHA-256 digest of every file of the folder, and a second
+digest that a rebuild repeats: GDS files with the dates of their BGNLIB and
+BGNSTR records set to zero and SPEF files without their ``*DATE`` line,
+since both carry the time at which they were written. It fails on a
+missing or empty folder, a GDS stream that does not parse and a SPEF file
+without one date line.
 
 7 Abstracts and timing models
 =============================
