@@ -487,3 +487,96 @@ revision; ``tb/README.rst``, section 7). The longer sweep adds no catch to
 these figures. A release run does not run the walker bench, so these
 function checks and ``make walker-clear-hit`` are where the longer sweep
 ran.
+
+10 Release runs on a rebuilt build (runs 38 to 42)
+==================================================
+
+At the start of a later session the build folder was empty, so the build
+was made again from committed files with ``make -j 2 THREADS=8 gds
+lsp_slice-abstract repl_walker-abstract`` and ``make THREADS=8
+repl_walker_eco p2mp_top_eco-gds``, from synthesis to the ECO top's GDS.
+Then one ``make THREADS=8 RELEASE=--release signoff`` at 6a5d250 (3 h 55
+min) ran the release bars of every level of both revisions, one level at
+a time, and every own check with its bad input. fd3a360 and 6a5d250
+change the walker bench and documents alone, which no layout stage reads.
+
+.. table:: Release runs of make signoff at 6a5d250 (build/signoff/LEVEL-full)
+
+   ==== ==================== ========== =================================
+   Run  Level                Revision   Verdict
+   ==== ==================== ========== =================================
+   38   ``lsp_slice``        both       SIGNOFF PASS
+   39   ``repl_walker``      base       SIGNOFF PASS
+   40   ``p2mp_top``         base       SIGNOFF PASS
+   41   ``repl_walker_eco``  ECO        SIGNOFF PASS
+   42   ``p2mp_top_eco``     ECO        SIGNOFF FAIL (frozen)
+   ==== ==================== ========== =================================
+
+Every figure of runs 38 to 42 equals that of release 1.0 (runs 18 to 22)
+and of runs 32 and 34 to 37: setup at SS +216.7, +148.2, +163.4, +56.4 and
++163.4 ps, hold at FF +2.9, +7.0, +9.9, +7.6 and +9.9 ps, power 22.19,
+36.69, 126.69, 36.72 and 126.71 mW, cell area 1,380.9, 917.8, 2,053.6,
+921.2 and 2,053.6 um2, and 107 ECO instances. One figure differs from run
+34: the base walker's lost reset of ``list_count`` (``walk_loop.sv:248``)
+was set aside by the mutants check without proof and redrawn, so run 39
+counts 29 of 30 and 19 of 20 in control logic by the top-level bench
+alone, as run 19 did, where run 34 counted 18 of 20 (``tb/README.rst``,
+section 7). The ECO walker's twin (``walk_loop.sv:255``) survived, as in
+runs 21 and 35: 29 of 30 and 18 of 20. Run 42 failed on its frozen item
+alone, the 'tool:' row of ``signoff/pending``, which a release run does
+not admit; its other 30 checks passed. The own checks gave their verdicts
+in the same call: flat timing of both revisions (setup at SS +148.2 and
++56.4 ps, hold at FF +2.9 ps in both), clock arrival, the scan shift
+simulation of every level and of the ECO walker and top, the four-state
+reset check, the layout-target check of every level and of the ECO
+walker, ``walker-clear-hit``, ``eco-drop-clear`` and ``eco-top-unchanged``
+pass, and each bad input fails as expected. Excerpts of the console
+output:
+
+::
+
+    SIGNOFF PASS lsp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS repl_walker: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS p2mp_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    walker-clear-hit: a hit pushed into the table clear walks the cleared table
+    walker-clear-hit-bad: a clear that stops one row short fails as expected
+    flat func  SS  setup WNS    148.2 TNS       0.0  hold WNS    10.5 TNS      0.0 ps
+    flat func  FF  setup WNS    345.7 TNS       0.0  hold WNS     2.9 TNS      0.0 ps
+    PASS  frozen       6 of 6 items passed, 98 s
+    SIGNOFF PASS repl_walker_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    ERROR frozen       0 of 1 items passed, 25 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    SIGNOFF FAIL p2mp_top_eco (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+    eco-drop-clear: a drop wins over a clearing write in its cycle
+    eco-top-unchanged: the ECO top's DEF equals the base top's, b38e30da25d0b750
+    flat func  SS  setup WNS     56.4 TNS       0.0  hold WNS    10.5 TNS      0.0 ps
+
+The flat timing lines are cut after the hold figures.
+
+Views of the rebuild
+--------------------
+
+``make views`` of both revisions was run on this build, and
+``make views-manifest`` compared with the lists of release 1.0 (commit
+0224941). In each revision, 20 of the 32 files are byte for byte those of
+release 1.0: every DEF, netlist, SDC, LEF abstract and Liberty model. The
+other 12, the three GDS files and the nine SPEF files, have other SHA-256
+digests, because each holds the time at which it was written: a GDS
+stream in its BGNLIB and BGNSTR records and a SPEF file in its ``*DATE``
+line. The GDS files have release 1.0's sizes; the SPEF files are one byte
+shorter, which the weekday in the date accounts for. Their contents
+beside the dates could not be compared, since release 1.0's files are
+gone and its lists held one digest per file.
+
+``flow/view_manifest.py`` therefore adds a digest without dates: GDS with
+the dates of its BGNLIB and BGNSTR records set to zero, SPEF without its
+``*DATE`` line, and every other file as it is. The slice's GDS, written
+again from the same routed DEF into a scratch folder, gave another
+SHA-256 and the same digest without dates. ``make views-manifest-bad``
+now also fails on a GDS stream cut short and on a SPEF file without its
+date line, and checks that one GDS written at two dates gives two SHA-256
+digests and one digest without dates; with the dates left in, that last
+check failed, and with the stream left unparsed, the cut stream passed
+and the check failed. ``runs/views-base.rst`` and ``runs/views-eco.rst``
+now hold the lists of this rebuild, with both digests, so that the next
+rebuild can be compared with them in full.

@@ -210,7 +210,10 @@ files each). The views target of commit 45044f1 looked for the ECO walker's
 abstract under the name ``repl_walker_eco``, which the abstract does not
 keep, and stopped on the missing file. The ECO views were made with the
 corrected target of commit 69ef215, which takes the views by their design
-names. A rebuild can be compared with those lists. The SPEF files of each
+names. A rebuild can be compared with those lists, as committed in
+0224941, but for the GDS and SPEF files, which hold their write dates.
+Since 6a5d250 the two files hold the lists of a rebuild, with a digest
+without dates added (``post-release.rst``, section 10). The SPEF files of each
 level are equal at SS, TT and FF, since one set of extraction rules serves
 every corner.
 

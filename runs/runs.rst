@@ -59,6 +59,11 @@ stage does not give.
    35   walker ECO   ef91b85   release       +56.4      0     +7.6   0        0      921     post-release.rst
    36   p2mp_top     ef91b85   release       +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
    37   top ECO      ef91b85   release       +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
+   38   lsp_slice    6a5d250   release (7)   +216.7     0     +2.9   0        0      1,381   post-release.rst
+   39   repl_walker  6a5d250   release (7)   +148.2     0     +7.0   0 (4)    0      918     post-release.rst
+   40   p2mp_top     6a5d250   release (7)   +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
+   41   walker ECO   6a5d250   release (7)   +56.4      0     +7.6   0        0      921     post-release.rst
+   42   top ECO      6a5d250   release (7)   +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
    ==== ============ ========= ============= ========== ===== ====== ======== ====== ======= ==========================
 
 (1) No real overflow, but 15,948 tracks over the adjusted capacity on 10,285
@@ -81,6 +86,11 @@ from a sign-off run.
 (6) SIGNOFF FAIL on power, ir, levels and record alone, because the
 walker's report had been emptied by a stopped run; every other check
 passed, and run 36 repeated it (``post-release.rst``, section 8).
+
+(7) One ``make THREADS=8 RELEASE=--release signoff`` on a build that make
+had made again from committed files, the build folder having been found
+empty (``post-release.rst``, section 10). Run 42 is SIGNOFF FAIL on its
+frozen item alone.
 
 Flat timing across the hierarchy at ea1ca8d is in ``flat-timing.rst``, and
 that of both revisions at 45044f1 in ``release-1.0.rst`` and at 34c61cc in

@@ -136,38 +136,50 @@ a stopped walker run had emptied the walker's report, and run 36 repeated
 it. Run 37 (`p2mp_top_eco` at ef91b85) fails on its frozen item alone, as
 run 22 did. Release 1.0 stays commit 45044f1.
 
+The build folder was found empty at the start of a later session, so make
+rebuilt both revisions from committed files, and one `make THREADS=8
+RELEASE=--release signoff` at 6a5d250 ran every level and every own
+check (runs 38 to 42, `runs/post-release.rst`, section 10). Every level
+but `p2mp_top_eco` is SIGNOFF PASS with the figures of release 1.0, and
+`p2mp_top_eco` fails on its frozen item alone. The rebuilt views equal
+release 1.0's in 20 of 32 files per revision; the GDS and SPEF files
+carry their write dates, so the view manifests now add a digest without
+dates, which a later rebuild can be compared with.
+
 ## Closed and open
 
 Closed, each with SIGNOFF PASS in its latest whole run, which is a
-release run: `lsp_slice` (run 32, 66865b1), `repl_walker` (run 34,
-ef91b85), `repl_walker_eco` (run 35, ef91b85) and `p2mp_top` (run 36,
-ef91b85), each also SIGNOFF PASS in the release runs 18, 19, 21 and 20 at
-45044f1. Flat timing, clock arrival, the scan shift simulation, the
-four-state reset check, the layout-target check, the top's unchanged-DEF
-check and the two walker-bench checks pass on both revisions, each with
-its bad input failing (runs 23 to 27 at 34c61cc; `make walker-clear-hit`
-and its bad input at ef91b85). The six findings of the ECO review (E1 to E6) and every finding of the design
+release run of one `make RELEASE=--release signoff` at 6a5d250 on a build
+made again from committed files: `lsp_slice` (run 38), `repl_walker`
+(run 39), `p2mp_top` (run 40) and `repl_walker_eco` (run 41), each also
+SIGNOFF PASS in the release runs 18, 19, 20 and 21 at 45044f1 and 32, 34,
+36 and 35 after it. Flat timing, clock arrival, the scan shift
+simulation, the four-state reset check, the layout-target check, the
+top's unchanged-DEF check and the two walker-bench checks pass on both
+revisions, each with its bad input failing (the same call at 6a5d250,
+and runs 23 to 27 at 34c61cc). The six findings of the ECO review (E1 to E6) and every finding of the design
 review have covering runs (`doc/design_review.rst`).
 
 Open:
 
 - `p2mp_top_eco` is not signed off. Its frozen check refuses a start equal
   to the final layout, and the ECO leaves the top's DEF as the base's: 0 of
-  1 items in runs 17, 22, 27 and 37 (45044f1, 34c61cc, ef91b85), SIGNOFF
-  OPEN in run 27 and SIGNOFF FAIL in the release runs 22 and 37.
-  The item is in `signoff/pending` with a reason that starts with 'tool:';
-  `make eco-top-unchanged` stands in. Every other check of that level
-  passed in runs 27 and 37.
+  1 items in runs 17, 22, 27, 37 and 42 (45044f1, 34c61cc, ef91b85,
+  6a5d250), SIGNOFF OPEN in run 27 and SIGNOFF FAIL in the release runs
+  22, 37 and 42. The item is in `signoff/pending` with a reason that
+  starts with 'tool:'; `make eco-top-unchanged` stands in. Every other
+  check of that level passed in runs 27, 37 and 42.
 - One mutant of the ECO walker survives in runs 26, 29, 31 and 35 (the
   lost reset of `list_count`, `walk_loop.sv:255`): 19 of 20 control
   mutants caught with the walker bench, above the bar of 14. Its base twin
   (`walk_loop.sv:248`), proved equivalent in run 30, survived in run 34
-  and in the function check at ef91b85. Every hit clears the counter
+  and in the function checks at ef91b85 and fd3a360, and was set aside in
+  run 39. Every hit clears the counter
   before it is used, so no output shows the reset value; signoff's proof
   of that does not always settle in its time (`tb/README.rst`, sections 7
   and 10).
-- Hold at FF is thin in the slice (+2.9 ps in runs 18, 23 and 32, at
-  45044f1, 34c61cc and 66865b1), and the flat timing of both revisions
+- Hold at FF is thin in the slice (+2.9 ps in runs 18, 23, 32 and 38, at
+  45044f1, 34c61cc, 66865b1 and 6a5d250), and the flat timing of both revisions
   has the same worst hold path.
 - Power and IR drop rest on typical-only SRAM views; DRC covers sampled
   windows, LVS traces metal to pins without devices, and the kit has no
@@ -222,7 +234,7 @@ in `tools/` only. `build/` holds every result and is never committed.
 | `make place` | every level through placement, with pictures and the layout-target check |
 | `make signoff` | both revisions from a clean checkout to GDS, then `signoff run` of every level and the own checks (`RELEASE=--release` for the release bars, `RECORD=--record` to renew `runs/signoff.csv`) |
 | `make views REVISION=base` | hand-off views in `build/views/base/` (`REVISION=eco` for the ECO revision): DEF, GDS, LEF, Liberty, netlist, SPEF and SDC |
-| `make views-manifest REVISION=base` | `runs/views-base.rst`, the file list of those views with sizes and SHA-256 |
+| `make views-manifest REVISION=base` | `runs/views-base.rst`, the file list of those views with sizes, SHA-256, and SHA-256 without the write dates of GDS and SPEF |
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at
 every level of both revisions, the walker's flow through placement with an equivalence proof
