@@ -245,5 +245,6 @@ the table clear on the walker RTL (`make walker-clear-hit`) and on a copy whose 
 row short (`make walker-clear-hit-bad`, which must fail), the walker bench's test of a STATUS clear
 lined up with a drop on the ECO RTL (`make eco-drop-clear`) and on a copy in which the clear
 wins (`make eco-drop-clear-bad`, which must fail), and the view manifest on a missing and an empty
-folder, both of which must fail. A stage reruns when the content of its inputs
+folder, a cut GDS stream and a SPEF file without its date line, each of which must fail, and on
+one GDS stream written at two dates, which must give one digest without dates. A stage reruns when the content of its inputs
 changes, never on file dates.
