@@ -491,10 +491,10 @@ ran.
 10 Release runs on a rebuilt build (runs 38 to 42)
 ==================================================
 
-At the start of a later session the build folder was empty, so the build
-was made again from committed files with ``make -j 2 THREADS=8 gds
-lsp_slice-abstract repl_walker-abstract`` and ``make THREADS=8
-repl_walker_eco p2mp_top_eco-gds``, from synthesis to the ECO top's GDS.
+The build folder was later found empty, so the build was made again from
+committed files with ``make -j 2 THREADS=8 gds lsp_slice-abstract
+repl_walker-abstract`` and ``make THREADS=8 repl_walker_eco
+p2mp_top_eco-gds``, from synthesis to the ECO top's GDS.
 Then one ``make THREADS=8 RELEASE=--release signoff`` at 6a5d250 (3 h 55
 min) ran the release bars of every level of both revisions, one level at
 a time, and every own check with its bad input. fd3a360 and 6a5d250

@@ -136,10 +136,9 @@ a stopped walker run had emptied the walker's report, and run 36 repeated
 it. Run 37 (`p2mp_top_eco` at ef91b85) fails on its frozen item alone, as
 run 22 did. Release 1.0 stays commit 45044f1.
 
-The build folder was found empty at the start of a later session, so make
-rebuilt both revisions from committed files, and one `make THREADS=8
-RELEASE=--release signoff` at 6a5d250 ran every level and every own
-check (runs 38 to 42, `runs/post-release.rst`, section 10). Every level
+The build folder was later found empty, so make rebuilt both revisions
+from committed files, and one `make THREADS=8 RELEASE=--release signoff`
+at 6a5d250 ran every level and every own check (runs 38 to 42, `runs/post-release.rst`, section 10). Every level
 but `p2mp_top_eco` is SIGNOFF PASS with the figures of release 1.0, and
 `p2mp_top_eco` fails on its frozen item alone. The rebuilt views equal
 release 1.0's in 20 of 32 files per revision; the GDS and SPEF files
