@@ -287,17 +287,13 @@ views-manifest-bad:
 	    echo "views-manifest-bad: the $$folder file passed"; exit 1; \
 	  fi; \
 	done
-	@for folder in dated-1 dated-2; do \
-	  $(PYTHON) flow/view_manifest.py $(BUILD)/views-bad/$$folder --revision bad | grep 'tiny.gds' | \
-	    awk '{ print $$3 > "$(BUILD)/views-bad/" f ".digest"; print $$4 > "$(BUILD)/views-bad/" f ".dateless" }' f=$$folder; \
-	done
-	@test -s $(BUILD)/views-bad/dated-1.digest && test -s $(BUILD)/views-bad/dated-1.dateless \
-	  || { echo "views-manifest-bad: no digests of the dated GDS"; exit 1; }
-	@if cmp -s $(BUILD)/views-bad/dated-1.digest $(BUILD)/views-bad/dated-2.digest; then \
-	  echo "views-manifest-bad: two GDS dates gave one SHA-256"; exit 1; \
-	fi
-	@cmp -s $(BUILD)/views-bad/dated-1.dateless $(BUILD)/views-bad/dated-2.dateless \
-	  || { echo "views-manifest-bad: the digest without dates differs between two GDS dates"; exit 1; }
+	@rows=$$(for folder in dated-1 dated-2; do \
+	  $(PYTHON) flow/view_manifest.py $(BUILD)/views-bad/$$folder --revision bad | grep -F 'tiny.gds'; \
+	 done) || { echo "views-manifest-bad: no digests of the dated GDS"; exit 1; }; \
+	set -- $$rows; \
+	[ $$# = 8 ] || { echo "views-manifest-bad: no digests of the dated GDS"; exit 1; }; \
+	if [ "$$3" = "$$7" ]; then echo "views-manifest-bad: two GDS dates gave one SHA-256"; exit 1; fi; \
+	[ "$$4" = "$$8" ] || { echo "views-manifest-bad: the digest without dates differs between two GDS dates"; exit 1; }
 	@echo "views-manifest-bad: the missing and the empty folder, a cut GDS and an undated SPEF fail as expected,"
 	@echo "views-manifest-bad: and one GDS written at two dates gives one digest without dates"
 
