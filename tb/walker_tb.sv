@@ -335,7 +335,7 @@ module walker_tb;
 
   // Node CLEAR_ROOT lies in row 255 of its bank, the last row the clear
   // writes. It is written with a one-node list before a second reset, and a
-  // run of trees with one or two hits on it is pushed into the clear that
+  // run of trees with one or more hits on it is pushed into the clear that
   // follows. The walker must hold the trees until the clear ends and then
   // walk the cleared table: the root and every later read see the zero
   // word, whose link, label and sibling are 0 and whose last flag is 0, so
@@ -350,18 +350,22 @@ module walker_tb;
   // alone in its last cycle, in which row 255 is written, and in its middle
   // cycle with TREE_DEPTH - 1 misses behind it, so that the clear fills the
   // tree queue. The sweep that follows pushes the hit alone in every cycle
-  // of the clear, and runs of 2 to TREE_DEPTH trees from the middle cycle
-  // with the hit in each place of the run, and with two hits in each pair
-  // of places.
+  // of the clear; runs of 2 to TREE_DEPTH trees from the middle cycle with
+  // the hit in each place of the run, with two hits in each pair of places,
+  // and (from 3 trees) with every set of three or more hits; and runs of 2
+  // to TREE_DEPTH trees from the clear's first cycle and ending in its last
+  // cycle, with the hit in each place and with hits in every place.
   localparam bit [10:0] CLEAR_ROOT   = 11'h7FF;
   localparam bit [15:0] CLEAR_SUBLSP = 16'h0C1E;
   localparam int        CLEAR_COPIES = p2mp_model_pkg::WALK_LIMIT;
 
   // Pushes at the clear's first, middle and last cycle, as measured by the
-  // round's first reset
-  localparam int AT_CLEAR_FIRST  = -1;
-  localparam int AT_CLEAR_MIDDLE = -2;
-  localparam int AT_CLEAR_LAST   = -3;
+  // round's first reset, and runs whose last tree is pushed in its last
+  // cycle
+  localparam int AT_CLEAR_FIRST    = -1;
+  localparam int AT_CLEAR_MIDDLE   = -2;
+  localparam int AT_CLEAR_LAST     = -3;
+  localparam int ENDING_CLEAR_LAST = -4;
 
   // One round: a run of LENGTH trees with hits in the places whose bits of
   // HITS are set, the first pushed OFFSET cycles after the reset's release
@@ -409,6 +413,8 @@ module walker_tb;
       offset = (clear_first + clear_last) / 2;
     else if (offset == AT_CLEAR_LAST)
       offset = clear_last;
+    else if (offset == ENDING_CLEAR_LAST)
+      offset = clear_last - (length - 1);
     node_write(CLEAR_ROOT, make_node(6'd7, 20'hC1EA7, 11'h0, 11'h0, 1'b1, 1'b0));
     push_into_clear(offset, CLEAR_ROOT, CLEAR_SUBLSP, handle, length, hits, miss_handle, clear_left);
     check(clear_left == clear_last - offset - (length - 1),
@@ -506,6 +512,38 @@ module walker_tb;
         end
     $display("clear_hit sweep: two hits in each pair of places of runs of 2 to %0d trees from the middle cycle: %0d rounds, %0d of them failed",
              TREE_DEPTH, rounds, failed);
+
+    // Runs of 3 to TREE_DEPTH trees from the middle cycle with every set of
+    // three or more hits
+    rounds = 0;
+    failed = 0;
+    for (int length = 3; length <= TREE_DEPTH; length++)
+      for (int pattern = 0; pattern < (1 << length); pattern++)
+        if ($countones(pattern) >= 3) begin
+          clear_hit_round(AT_CLEAR_MIDDLE, length, TREE_DEPTH'(pattern),
+                          32'hC500_0000 + 32'(length << 20) + 32'(pattern << 12), 1'b0, wrong_round);
+          rounds++;
+          failed += int'(wrong_round);
+        end
+    $display("clear_hit sweep: every set of three or more hits in runs of 3 to %0d trees from the middle cycle: %0d rounds, %0d of them failed",
+             TREE_DEPTH, rounds, failed);
+
+    // Runs of 2 to TREE_DEPTH trees pushed from the clear's first cycle, and
+    // runs whose last tree is pushed in its last cycle, each with one hit in
+    // each place and with hits in every place
+    rounds = 0;
+    failed = 0;
+    for (int start = 0; start < 2; start++)
+      for (int length = 2; length <= TREE_DEPTH; length++)
+        for (int place = 0; place <= length; place++) begin
+          clear_hit_round(start == 0 ? AT_CLEAR_FIRST : ENDING_CLEAR_LAST, length,
+                          place < length ? TREE_DEPTH'(1) << place : TREE_DEPTH'((1 << length) - 1),
+                          32'hC6EA_0000 + 32'(start << 15) + 32'(length << 12) + 32'(place << 4), 1'b0, wrong_round);
+          rounds++;
+          failed += int'(wrong_round);
+        end
+    $display("clear_hit sweep: runs of 2 to %0d trees from the clear's first cycle and ending in its last, one hit in each place or hits in all: %0d rounds, %0d of them failed",
+             TREE_DEPTH, rounds, failed);
   endtask
 
   // Rules of the base revision's ports: a tree during the table clear, a
@@ -586,11 +624,11 @@ module walker_tb;
     $finish;
   end
 
-  // Watchdog: clear_hit runs 378 rounds of some 4,500 to 7,000 cycles each,
-  // which end near 2.35 ms at the default period
+  // Watchdog: clear_hit runs 844 rounds of some 4,500 to 19,000 cycles
+  // each, which end near 10.0 ms at the default period
   initial begin
     if ($test$plusargs("test=clear_hit"))
-      #(4_000_000.0);
+      #(15_000_000.0);
     else
       #(50_000.0);
     $display("BENCH FAIL watchdog");
