@@ -580,3 +580,65 @@ check failed, and with the stream left unparsed, the cut stream passed
 and the check failed. ``runs/views-base.rst`` and ``runs/views-eco.rst``
 now hold the lists of this rebuild, with both digests, so that the next
 rebuild can be compared with them in full.
+
+11 Three or more hits and runs at the clear's ends in the clear_hit sweep
+=========================================================================
+
+Commit 313812d changes the walker bench's ``clear_hit`` run
+(``tb/README.rst``, section 2), and no RTL, constraint, flow script or
+layout. Two parts join the sweep of section 9: runs of three to eight
+trees from the clear's middle cycle with every set of three or more hits
+(382 rounds), and runs of two to eight trees pushed from the clear's
+first cycle and runs whose last tree is pushed in its last cycle, each
+with the hit in each place and with hits in every place (84 rounds). The
+run now has 844 rounds and ends near 10.0 ms of simulated time; the
+watchdog of this test was raised from 4 to 15 ms. The new parts were seen
+to fail on a copy of the bench that expects the third hit's walk under
+another handle: the 382 rounds of three or more hits failed, and of the
+84 rounds at the clear's ends the 12 with hits in every place of three or
+more trees, while the three parts of section 9 passed. The lines below
+are those of ``make walker-clear-hit walker-clear-hit-bad`` at 313812d,
+the ``ERROR`` lines of the bad input left out:
+
+::
+
+    clear_hit: push at 1 of the clear's cycles 1 to 256, 0 misses behind it: 2048 copies and 1 tree credits after the clear, 0 copies wrong
+    clear_hit: push at 40 of the clear's cycles 1 to 256, 1 misses behind it: 2049 copies and 2 tree credits after the clear, 0 copies wrong
+    clear_hit: push at 256 of the clear's cycles 1 to 256, 0 misses behind it: 2048 copies and 1 tree credits after the clear, 0 copies wrong
+    clear_hit: push at 128 of the clear's cycles 1 to 256, 7 misses behind it: 2055 copies and 8 tree credits after the clear, 0 copies wrong
+    clear_hit sweep: the hit alone in each of the clear's cycles 1 to 256: 256 rounds, 0 of them failed
+    clear_hit sweep: one hit in each place of runs of 2 to 8 trees from the middle cycle: 34 rounds, 0 of them failed
+    clear_hit sweep: two hits in each pair of places of runs of 2 to 8 trees from the middle cycle: 84 rounds, 0 of them failed
+    clear_hit sweep: every set of three or more hits in runs of 3 to 8 trees from the middle cycle: 382 rounds, 0 of them failed
+    clear_hit sweep: runs of 2 to 8 trees from the clear's first cycle and ending in its last, one hit in each place or hits in all: 84 rounds, 0 of them failed
+    BENCH PASS
+    walker-clear-hit: a hit pushed into the table clear walks the cleared table
+    clear_hit: push at 1 of the clear's cycles 1 to 255, 0 misses behind it: 1 copies and 1 tree credits after the clear, 1 copies wrong
+    clear_hit: push at 40 of the clear's cycles 1 to 255, 1 misses behind it: 2 copies and 2 tree credits after the clear, 2 copies wrong
+    clear_hit: push at 255 of the clear's cycles 1 to 255, 0 misses behind it: 1 copies and 1 tree credits after the clear, 1 copies wrong
+    clear_hit: push at 128 of the clear's cycles 1 to 255, 7 misses behind it: 8 copies and 8 tree credits after the clear, 8 copies wrong
+    clear_hit sweep: the hit alone in each of the clear's cycles 1 to 255: 255 rounds, 255 of them failed
+    clear_hit sweep: one hit in each place of runs of 2 to 8 trees from the middle cycle: 34 rounds, 34 of them failed
+    clear_hit sweep: two hits in each pair of places of runs of 2 to 8 trees from the middle cycle: 84 rounds, 84 of them failed
+    clear_hit sweep: every set of three or more hits in runs of 3 to 8 trees from the middle cycle: 382 rounds, 382 of them failed
+    clear_hit sweep: runs of 2 to 8 trees from the clear's first cycle and ending in its last, one hit in each place or hits in all: 84 rounds, 84 of them failed
+    BENCH FAIL 3372 errors, first: 1 copies from the cleared table, expected 2048 (push at 1)
+    walker-clear-hit-bad: a clear that stops one row short fails as expected
+
+The whole run passes on the ECO RTL too (``+revision=eco``, by a direct
+call of the simulator on the patched copy). ``make THREADS=4
+repl_walker-function`` and ``make THREADS=4 repl_walker_eco-function`` at
+313812d, run side by side, passed every check. Lines are covered in full
+in both (237 of 237 and 244 of 244), branches 93 of 93 and 97 of 98
+(99.0%), and 30 of 30 mutants are caught in both with the walker bench
+counted (29 of 30 by the top-level bench alone). In control logic the ECO
+walker counts 19 of 20 (18 of 20 by the top-level bench alone), its lost
+reset of ``list_count`` (``walk_loop.sv:255``) surviving as before; the
+base walker counts 20 of 20 (19 of 20 by the top-level bench alone),
+since its twin (``walk_loop.sv:248``) was set aside without proof and
+redrawn, as in run 39, where the function checks at fd3a360 had it
+survive (``tb/README.rst``, section 7). The mutants that the walker bench
+caught were caught by its ``ports`` run; the longer sweep adds no catch to
+these figures. A release run does not run the walker bench, and no
+release run was made at 313812d: these function checks and ``make
+walker-clear-hit`` are where the longer sweep ran.

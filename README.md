@@ -125,7 +125,11 @@ the hit into each of the clear's 256 cycles and into each place of a run
 of eight trees (`runs/post-release.rst`, section 8). Commit fd3a360
 extends the sweep to runs of two to eight trees from the clear's middle
 cycle, with one hit in each place and two hits in each pair of places
-(`runs/post-release.rst`, section 9).
+(`runs/post-release.rst`, section 9). Commit 313812d adds every set of
+three or more hits in runs of three to eight trees from the middle cycle,
+and runs of two to eight trees from the clear's first cycle and ending in
+its last, with one hit in each place or hits in all: 844 rounds
+(`runs/post-release.rst`, section 11).
 
 Release runs were made again after these changes, one level at a time:
 `lsp_slice` at 66865b1 (run 32) and `repl_walker`, `repl_walker_eco` and
@@ -168,12 +172,13 @@ Open:
   22, 37 and 42. The item is in `signoff/pending` with a reason that
   starts with 'tool:'; `make eco-top-unchanged` stands in. Every other
   check of that level passed in runs 27, 37 and 42.
-- One mutant of the ECO walker survives in runs 26, 29, 31 and 35 (the
+- One mutant of the ECO walker survives in runs 26, 29, 31, 35 and 41 and
+  in the function check at 313812d (the
   lost reset of `list_count`, `walk_loop.sv:255`): 19 of 20 control
   mutants caught with the walker bench, above the bar of 14. Its base twin
   (`walk_loop.sv:248`), proved equivalent in run 30, survived in run 34
   and in the function checks at ef91b85 and fd3a360, and was set aside in
-  run 39. Every hit clears the counter
+  run 39 and in the function check at 313812d. Every hit clears the counter
   before it is used, so no output shows the reset value; signoff's proof
   of that does not always settle in its time (`tb/README.rst`, sections 7
   and 10).
@@ -186,8 +191,10 @@ Open:
 - Mutants caught only by the walker bench do not count at a release; the
   top-level bench cannot decide at the top's ports whether a drop or a
   STATUS clear in the same cycle wins; the walker bench pushes back-to-back
-  runs of trees into the table clear from two of its cycles alone, and no
-  run holds more than two hits (`tb/README.rst`, section 6).
+  runs of trees into the table clear from four of its cycles alone (the
+  first, the 40th, the middle and, ending there, the last), and at the
+  first and last only with one hit or hits in every place
+  (`tb/README.rst`, section 6).
 
 ## ECO revision
 
