@@ -352,9 +352,10 @@ module walker_tb;
   // tree queue. The sweep that follows pushes the hit alone in every cycle
   // of the clear; runs of 2 to TREE_DEPTH trees from the middle cycle with
   // the hit in each place of the run, with two hits in each pair of places,
-  // and (from 3 trees) with every set of three or more hits; and runs of 2
-  // to TREE_DEPTH trees from the clear's first cycle and ending in its last
-  // cycle, with the hit in each place and with hits in every place.
+  // and (from 3 trees) with every set of three or more hits; runs of 2 to
+  // TREE_DEPTH trees from the clear's first cycle and ending in its last
+  // cycle, with every set of hits; and runs of TREE_DEPTH trees with hits
+  // in every place from each cycle of the clear in which they fit.
   localparam bit [10:0] CLEAR_ROOT   = 11'h7FF;
   localparam bit [15:0] CLEAR_SUBLSP = 16'h0C1E;
   localparam int        CLEAR_COPIES = p2mp_model_pkg::WALK_LIMIT;
@@ -529,21 +530,32 @@ module walker_tb;
              TREE_DEPTH, rounds, failed);
 
     // Runs of 2 to TREE_DEPTH trees pushed from the clear's first cycle, and
-    // runs whose last tree is pushed in its last cycle, each with one hit in
-    // each place and with hits in every place
+    // runs whose last tree is pushed in its last cycle, with every set of
+    // hits
     rounds = 0;
     failed = 0;
     for (int start = 0; start < 2; start++)
       for (int length = 2; length <= TREE_DEPTH; length++)
-        for (int place = 0; place <= length; place++) begin
-          clear_hit_round(start == 0 ? AT_CLEAR_FIRST : ENDING_CLEAR_LAST, length,
-                          place < length ? TREE_DEPTH'(1) << place : TREE_DEPTH'((1 << length) - 1),
-                          32'hC6EA_0000 + 32'(start << 15) + 32'(length << 12) + 32'(place << 4), 1'b0, wrong_round);
+        for (int pattern = 1; pattern < (1 << length); pattern++) begin
+          clear_hit_round(start == 0 ? AT_CLEAR_FIRST : ENDING_CLEAR_LAST, length, TREE_DEPTH'(pattern),
+                          32'hC600_0000 + 32'(start << 23) + 32'(length << 19) + 32'(pattern << 11), 1'b0, wrong_round);
           rounds++;
           failed += int'(wrong_round);
         end
-    $display("clear_hit sweep: runs of 2 to %0d trees from the clear's first cycle and ending in its last, one hit in each place or hits in all: %0d rounds, %0d of them failed",
+    $display("clear_hit sweep: every set of hits in runs of 2 to %0d trees from the clear's first cycle and ending in its last: %0d rounds, %0d of them failed",
              TREE_DEPTH, rounds, failed);
+
+    // Runs of TREE_DEPTH trees, as many as the tree queue holds, with hits
+    // in every place, from each cycle of the clear in which they fit
+    rounds = 0;
+    failed = 0;
+    for (int offset = first; offset <= last - (TREE_DEPTH - 1); offset++) begin
+      clear_hit_round(offset, TREE_DEPTH, '1, 32'hC700_0000 + 32'(offset << 12), 1'b0, wrong_round);
+      rounds++;
+      failed += int'(wrong_round);
+    end
+    $display("clear_hit sweep: runs of %0d trees with hits in every place from each of the clear's cycles %0d to %0d: %0d rounds, %0d of them failed",
+             TREE_DEPTH, first, last - (TREE_DEPTH - 1), rounds, failed);
   endtask
 
   // Rules of the base revision's ports: a tree during the table clear, a
@@ -624,11 +636,11 @@ module walker_tb;
     $finish;
   end
 
-  // Watchdog: clear_hit runs 844 rounds of some 4,500 to 19,000 cycles
-  // each, which end near 10.0 ms at the default period
+  // Watchdog: clear_hit runs 2,011 rounds of some 4,500 to 19,000 cycles
+  // each, which end near 33.7 ms at the default period
   initial begin
     if ($test$plusargs("test=clear_hit"))
-      #(15_000_000.0);
+      #(50_000_000.0);
     else
       #(50_000.0);
     $display("BENCH FAIL watchdog");
