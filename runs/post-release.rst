@@ -642,3 +642,64 @@ caught were caught by its ``ports`` run; the longer sweep adds no catch to
 these figures. A release run does not run the walker bench, and no
 release run was made at 313812d: these function checks and ``make
 walker-clear-hit`` are where the longer sweep ran.
+
+12 Every set of hits at the clear's ends and full runs from each cycle
+=======================================================================
+
+Commit 7fc673d changes the walker bench's ``clear_hit`` run again, and no
+RTL, constraint, flow script or layout. The last part of section 11 (runs
+at the clear's ends with one hit in each place or hits in all, 84 rounds)
+becomes every set of hits in runs of two to eight trees pushed from the
+clear's first cycle and in runs whose last tree is pushed in its last
+cycle (1,002 rounds, which hold those 84), and a new part pushes runs of
+eight trees with hits in every place, as many as the tree queue holds,
+from each cycle of the clear in which they fit, cycles 1 to 249 (249
+rounds). The run has 2,011 rounds and ends near 33.7 ms of simulated
+time, 11 s on four threads; the watchdog of this test was raised from 15
+to 50 ms. The copy of the bench that expects the third hit's walk under
+another handle fails 382, 764 and 249 rounds of the last three parts,
+every round with three or more hits, and passes the first three parts.
+The lines below are those of ``make walker-clear-hit
+walker-clear-hit-bad`` at 7fc673d, the ``ERROR`` lines of the bad input
+left out:
+
+::
+
+    clear_hit: push at 1 of the clear's cycles 1 to 256, 0 misses behind it: 2048 copies and 1 tree credits after the clear, 0 copies wrong
+    clear_hit: push at 40 of the clear's cycles 1 to 256, 1 misses behind it: 2049 copies and 2 tree credits after the clear, 0 copies wrong
+    clear_hit: push at 256 of the clear's cycles 1 to 256, 0 misses behind it: 2048 copies and 1 tree credits after the clear, 0 copies wrong
+    clear_hit: push at 128 of the clear's cycles 1 to 256, 7 misses behind it: 2055 copies and 8 tree credits after the clear, 0 copies wrong
+    clear_hit sweep: the hit alone in each of the clear's cycles 1 to 256: 256 rounds, 0 of them failed
+    clear_hit sweep: one hit in each place of runs of 2 to 8 trees from the middle cycle: 34 rounds, 0 of them failed
+    clear_hit sweep: two hits in each pair of places of runs of 2 to 8 trees from the middle cycle: 84 rounds, 0 of them failed
+    clear_hit sweep: every set of three or more hits in runs of 3 to 8 trees from the middle cycle: 382 rounds, 0 of them failed
+    clear_hit sweep: every set of hits in runs of 2 to 8 trees from the clear's first cycle and ending in its last: 1002 rounds, 0 of them failed
+    clear_hit sweep: runs of 8 trees with hits in every place from each of the clear's cycles 1 to 249: 249 rounds, 0 of them failed
+    BENCH PASS
+    walker-clear-hit: a hit pushed into the table clear walks the cleared table
+    clear_hit: push at 1 of the clear's cycles 1 to 255, 0 misses behind it: 1 copies and 1 tree credits after the clear, 1 copies wrong
+    clear_hit: push at 40 of the clear's cycles 1 to 255, 1 misses behind it: 2 copies and 2 tree credits after the clear, 2 copies wrong
+    clear_hit: push at 255 of the clear's cycles 1 to 255, 0 misses behind it: 1 copies and 1 tree credits after the clear, 1 copies wrong
+    clear_hit: push at 128 of the clear's cycles 1 to 255, 7 misses behind it: 8 copies and 8 tree credits after the clear, 8 copies wrong
+    clear_hit sweep: the hit alone in each of the clear's cycles 1 to 255: 255 rounds, 255 of them failed
+    clear_hit sweep: one hit in each place of runs of 2 to 8 trees from the middle cycle: 34 rounds, 34 of them failed
+    clear_hit sweep: two hits in each pair of places of runs of 2 to 8 trees from the middle cycle: 84 rounds, 84 of them failed
+    clear_hit sweep: every set of three or more hits in runs of 3 to 8 trees from the middle cycle: 382 rounds, 382 of them failed
+    clear_hit sweep: every set of hits in runs of 2 to 8 trees from the clear's first cycle and ending in its last: 1002 rounds, 1002 of them failed
+    clear_hit sweep: runs of 8 trees with hits in every place from each of the clear's cycles 1 to 248: 248 rounds, 248 of them failed
+    BENCH FAIL 8036 errors, first: 1 copies from the cleared table, expected 2048 (push at 1)
+    walker-clear-hit-bad: a clear that stops one row short fails as expected
+
+The whole run passes on the ECO RTL too (``+revision=eco``, by a direct
+call of the simulator on the patched copy). ``make THREADS=4
+repl_walker-function`` and ``make THREADS=4 repl_walker_eco-function`` at
+7fc673d, run side by side, passed every check with the figures of the
+function checks at fd3a360: lines 237 of 237 and 244 of 244, branches 93
+of 93 and 97 of 98 (99.0%), 30 of 30 mutants in both with the walker
+bench counted (29 of 30 by the top-level bench alone), and 19 of 20 in
+control logic in both (18 of 20 by the top-level bench alone). The
+survivors are the lost resets of ``list_count`` (``walk_loop.sv:248`` in
+the base, which section 11's function check had set aside, and ``:255``
+in the ECO revision). The walker bench's catches are again those of its
+``ports`` run; the longer sweep adds none. No release run was made at
+7fc673d.

@@ -129,7 +129,10 @@ cycle, with one hit in each place and two hits in each pair of places
 three or more hits in runs of three to eight trees from the middle cycle,
 and runs of two to eight trees from the clear's first cycle and ending in
 its last, with one hit in each place or hits in all: 844 rounds
-(`runs/post-release.rst`, section 11).
+(`runs/post-release.rst`, section 11). Commit 7fc673d pushes every set of
+hits at the clear's first cycle and ending in its last, and runs of eight
+hits, as many trees as the queue holds, from each cycle of the clear in
+which they fit: 2,011 rounds (`runs/post-release.rst`, section 12).
 
 Release runs were made again after these changes, one level at a time:
 `lsp_slice` at 66865b1 (run 32) and `repl_walker`, `repl_walker_eco` and
@@ -173,12 +176,13 @@ Open:
   starts with 'tool:'; `make eco-top-unchanged` stands in. Every other
   check of that level passed in runs 27, 37 and 42.
 - One mutant of the ECO walker survives in runs 26, 29, 31, 35 and 41 and
-  in the function check at 313812d (the
+  in the function checks at 313812d and 7fc673d (the
   lost reset of `list_count`, `walk_loop.sv:255`): 19 of 20 control
   mutants caught with the walker bench, above the bar of 14. Its base twin
   (`walk_loop.sv:248`), proved equivalent in run 30, survived in run 34
   and in the function checks at ef91b85 and fd3a360, and was set aside in
-  run 39 and in the function check at 313812d. Every hit clears the counter
+  run 39 and in the function check at 313812d, and survived again in the
+  function check at 7fc673d. Every hit clears the counter
   before it is used, so no output shows the reset value; signoff's proof
   of that does not always settle in its time (`tb/README.rst`, sections 7
   and 10).
@@ -190,11 +194,10 @@ Open:
   antenna rules (`doc/integration.rst`).
 - Mutants caught only by the walker bench do not count at a release; the
   top-level bench cannot decide at the top's ports whether a drop or a
-  STATUS clear in the same cycle wins; the walker bench pushes back-to-back
-  runs of trees into the table clear from four of its cycles alone (the
-  first, the 40th, the middle and, ending there, the last), and at the
-  first and last only with one hit or hits in every place
-  (`tb/README.rst`, section 6).
+  STATUS clear in the same cycle wins; the walker bench pushes runs of two
+  to seven trees, and runs of eight with a miss, into the table clear from
+  four of its cycles alone (the first, the 40th, the middle and, ending
+  there, the last; `tb/README.rst`, section 6).
 
 ## ECO revision
 
