@@ -459,6 +459,16 @@ module walker_tb;
     wrong_round = errors != errors_before;
   endtask
 
+  // One round of a sweep, counted in ROUNDS and, when any of its checks
+  // fails, in FAILED
+  task automatic sweep_round(int offset, int length, bit [TREE_DEPTH-1:0] hits, bit [31:0] handle,
+                             inout int rounds, inout int failed);
+    bit wrong_round;
+    clear_hit_round(offset, length, hits, handle, 1'b0, wrong_round);
+    rounds++;
+    failed += int'(wrong_round);
+  endtask
+
   task automatic clear_hit();
     bit wrong_round;
     int first;
@@ -476,11 +486,8 @@ module walker_tb;
     last   = clear_last;
     rounds = 0;
     failed = 0;
-    for (int offset = first; offset <= last; offset++) begin
-      clear_hit_round(offset, 1, 'b1, 32'hC2EA_0000 + 32'(offset << 4), 1'b0, wrong_round);
-      rounds++;
-      failed += int'(wrong_round);
-    end
+    for (int offset = first; offset <= last; offset++)
+      sweep_round(offset, 1, 'b1, 32'hC2EA_0000 + 32'(offset << 4), rounds, failed);
     $display("clear_hit sweep: the hit alone in each of the clear's cycles %0d to %0d: %0d rounds, %0d of them failed",
              first, last, rounds, failed);
 
@@ -491,12 +498,9 @@ module walker_tb;
     failed = 0;
     for (int length = 2; length <= TREE_DEPTH; length++)
       for (int place = 0; place < length; place++)
-        if (length < TREE_DEPTH || place > 0) begin
-          clear_hit_round(AT_CLEAR_MIDDLE, length, TREE_DEPTH'(1) << place,
-                          32'hC3EA_0000 + 32'(length << 12) + 32'(place << 4), 1'b0, wrong_round);
-          rounds++;
-          failed += int'(wrong_round);
-        end
+        if (length < TREE_DEPTH || place > 0)
+          sweep_round(AT_CLEAR_MIDDLE, length, TREE_DEPTH'(1) << place,
+                      32'hC3EA_0000 + 32'(length << 12) + 32'(place << 4), rounds, failed);
     $display("clear_hit sweep: one hit in each place of runs of 2 to %0d trees from the middle cycle: %0d rounds, %0d of them failed",
              TREE_DEPTH, rounds, failed);
 
@@ -505,12 +509,9 @@ module walker_tb;
     failed = 0;
     for (int length = 2; length <= TREE_DEPTH; length++)
       for (int place = 0; place < length; place++)
-        for (int second = place + 1; second < length; second++) begin
-          clear_hit_round(AT_CLEAR_MIDDLE, length, (TREE_DEPTH'(1) << place) | (TREE_DEPTH'(1) << second),
-                          32'hC4EA_0000 + 32'(length << 12) + 32'(place << 4) + 32'(second << 8), 1'b0, wrong_round);
-          rounds++;
-          failed += int'(wrong_round);
-        end
+        for (int second = place + 1; second < length; second++)
+          sweep_round(AT_CLEAR_MIDDLE, length, (TREE_DEPTH'(1) << place) | (TREE_DEPTH'(1) << second),
+                      32'hC4EA_0000 + 32'(length << 12) + 32'(place << 4) + 32'(second << 8), rounds, failed);
     $display("clear_hit sweep: two hits in each pair of places of runs of 2 to %0d trees from the middle cycle: %0d rounds, %0d of them failed",
              TREE_DEPTH, rounds, failed);
 
@@ -520,12 +521,9 @@ module walker_tb;
     failed = 0;
     for (int length = 3; length <= TREE_DEPTH; length++)
       for (int pattern = 0; pattern < (1 << length); pattern++)
-        if ($countones(pattern) >= 3) begin
-          clear_hit_round(AT_CLEAR_MIDDLE, length, TREE_DEPTH'(pattern),
-                          32'hC500_0000 + 32'(length << 20) + 32'(pattern << 12), 1'b0, wrong_round);
-          rounds++;
-          failed += int'(wrong_round);
-        end
+        if ($countones(pattern) >= 3)
+          sweep_round(AT_CLEAR_MIDDLE, length, TREE_DEPTH'(pattern),
+                      32'hC500_0000 + 32'(length << 20) + 32'(pattern << 12), rounds, failed);
     $display("clear_hit sweep: every set of three or more hits in runs of 3 to %0d trees from the middle cycle: %0d rounds, %0d of them failed",
              TREE_DEPTH, rounds, failed);
 
@@ -536,12 +534,9 @@ module walker_tb;
     failed = 0;
     for (int start = 0; start < 2; start++)
       for (int length = 2; length <= TREE_DEPTH; length++)
-        for (int pattern = 1; pattern < (1 << length); pattern++) begin
-          clear_hit_round(start == 0 ? AT_CLEAR_FIRST : ENDING_CLEAR_LAST, length, TREE_DEPTH'(pattern),
-                          32'hC600_0000 + 32'(start << 23) + 32'(length << 19) + 32'(pattern << 11), 1'b0, wrong_round);
-          rounds++;
-          failed += int'(wrong_round);
-        end
+        for (int pattern = 1; pattern < (1 << length); pattern++)
+          sweep_round(start == 0 ? AT_CLEAR_FIRST : ENDING_CLEAR_LAST, length, TREE_DEPTH'(pattern),
+                      32'hC600_0000 + 32'(start << 23) + 32'(length << 19) + 32'(pattern << 11), rounds, failed);
     $display("clear_hit sweep: every set of hits in runs of 2 to %0d trees from the clear's first cycle and ending in its last: %0d rounds, %0d of them failed",
              TREE_DEPTH, rounds, failed);
 
@@ -549,11 +544,8 @@ module walker_tb;
     // in every place, from each cycle of the clear in which they fit
     rounds = 0;
     failed = 0;
-    for (int offset = first; offset <= last - (TREE_DEPTH - 1); offset++) begin
-      clear_hit_round(offset, TREE_DEPTH, '1, 32'hC700_0000 + 32'(offset << 12), 1'b0, wrong_round);
-      rounds++;
-      failed += int'(wrong_round);
-    end
+    for (int offset = first; offset <= last - (TREE_DEPTH - 1); offset++)
+      sweep_round(offset, TREE_DEPTH, '1, 32'hC700_0000 + 32'(offset << 12), rounds, failed);
     $display("clear_hit sweep: runs of %0d trees with hits in every place from each of the clear's cycles %0d to %0d: %0d rounds, %0d of them failed",
              TREE_DEPTH, first, last - (TREE_DEPTH - 1), rounds, failed);
   endtask
