@@ -703,3 +703,9 @@ the base, which section 11's function check had set aside, and ``:255``
 in the ECO revision). The walker bench's catches are again those of its
 ``ports`` run; the longer sweep adds none. No release run was made at
 7fc673d.
+
+Commit 683de11 then counts each round of the sweep in one task
+(``sweep_round``) in place of the same three lines in each of its six
+parts. ``make walker-clear-hit walker-clear-hit-bad`` gave the lines
+above again, word for word, and the ECO run and the bench copy with the
+wrong handle for the third walk gave the verdicts above.
