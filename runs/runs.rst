@@ -64,6 +64,11 @@ stage does not give.
    40   p2mp_top     6a5d250   release (7)   +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
    41   walker ECO   6a5d250   release (7)   +56.4      0     +7.6   0        0      921     post-release.rst
    42   top ECO      6a5d250   release (7)   +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
+   43   lsp_slice    b476dfd   release (8)   +216.7     0     +2.9   0        0      1,381   post-release.rst
+   44   repl_walker  b476dfd   release (8)   +148.2     0     +7.0   0 (4)    0      918     post-release.rst
+   45   p2mp_top     b476dfd   release (8)   +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
+   46   walker ECO   b476dfd   release (8)   +56.4      0     +7.6   0        0      921     post-release.rst
+   47   top ECO      b476dfd   release (8)   +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
    ==== ============ ========= ============= ========== ===== ====== ======== ====== ======= ==========================
 
 (1) No real overflow, but 15,948 tracks over the adjusted capacity on 10,285
@@ -91,6 +96,11 @@ passed, and run 36 repeated it (``post-release.rst``, section 8).
 had made again from committed files, the build folder having been found
 empty (``post-release.rst``, section 10). Run 42 is SIGNOFF FAIL on its
 frozen item alone.
+
+(8) One ``make THREADS=8 RELEASE=--release signoff`` in a fresh clone of
+b476dfd whose build folder began empty, after make had built both
+revisions from committed files (``post-release.rst``, section 13). Run 47
+is SIGNOFF FAIL on its frozen item alone.
 
 Flat timing across the hierarchy at ea1ca8d is in ``flat-timing.rst``, and
 that of both revisions at 45044f1 in ``release-1.0.rst`` and at 34c61cc in

@@ -18,7 +18,9 @@ macros.
 
 The table gives each target of the requirements against the measured
 result of both revisions, from the release runs of commit 45044f1 (runs 18
-to 22, see `runs/runs.rst` and `runs/release-1.0.rst`). The base and ECO
+to 22, see `runs/runs.rst` and `runs/release-1.0.rst`). The release runs
+at 6a5d250 (runs 38 to 42) and at b476dfd from a fresh clone (runs 43 to
+47, `runs/post-release.rst`, section 13) gave the same figures. The base and ECO
 revisions share the slice.
 
 | Item | Target | Base revision | ECO revision |
@@ -152,42 +154,52 @@ release 1.0's in 20 of 32 files per revision; the GDS and SPEF files
 carry their write dates, so the view manifests now add a digest without
 dates, which a later rebuild can be compared with.
 
+A fresh clone of b476dfd, whose build folder began empty, then built both
+revisions from committed files and ran one `make THREADS=8
+RELEASE=--release signoff` (runs 43 to 47, `runs/post-release.rst`,
+section 13; 4 h 19 min in all). Every level but `p2mp_top_eco` is
+SIGNOFF PASS with the figures of release 1.0 and of runs 38 to 42,
+`p2mp_top_eco` fails on its frozen item alone, and every own check passes
+with its bad input failing. The views of that clone equal those of the
+rebuild at 6a5d250 in all 32 files per revision, write dates aside.
+
 ## Closed and open
 
 Closed, each with SIGNOFF PASS in its latest whole run, which is a
-release run of one `make RELEASE=--release signoff` at 6a5d250 on a build
-made again from committed files: `lsp_slice` (run 38), `repl_walker`
-(run 39), `p2mp_top` (run 40) and `repl_walker_eco` (run 41), each also
-SIGNOFF PASS in the release runs 18, 19, 20 and 21 at 45044f1 and 32, 34,
-36 and 35 after it. Flat timing, clock arrival, the scan shift
+release run of one `make RELEASE=--release signoff` in a fresh clone of
+b476dfd: `lsp_slice` (run 43), `repl_walker` (run 44), `p2mp_top` (run
+45) and `repl_walker_eco` (run 46), each also SIGNOFF PASS in the release
+runs 18, 19, 20 and 21 at 45044f1, 32, 34, 36 and 35 after it, and 38 to
+41 at 6a5d250. Flat timing, clock arrival, the scan shift
 simulation, the four-state reset check, the layout-target check, the
 top's unchanged-DEF check and the two walker-bench checks pass on both
-revisions, each with its bad input failing (the same call at 6a5d250,
-and runs 23 to 27 at 34c61cc). The six findings of the ECO review (E1 to E6) and every finding of the design
+revisions, each with its bad input failing (the same calls at b476dfd
+and 6a5d250, and runs 23 to 27 at 34c61cc). The six findings of the ECO review (E1 to E6) and every finding of the design
 review have covering runs (`doc/design_review.rst`).
 
 Open:
 
 - `p2mp_top_eco` is not signed off. Its frozen check refuses a start equal
   to the final layout, and the ECO leaves the top's DEF as the base's: 0 of
-  1 items in runs 17, 22, 27, 37 and 42 (45044f1, 34c61cc, ef91b85,
-  6a5d250), SIGNOFF OPEN in run 27 and SIGNOFF FAIL in the release runs
-  22, 37 and 42. The item is in `signoff/pending` with a reason that
-  starts with 'tool:'; `make eco-top-unchanged` stands in. Every other
-  check of that level passed in runs 27, 37 and 42.
-- One mutant of the ECO walker survives in runs 26, 29, 31, 35 and 41 and
+  1 items in runs 17, 22, 27, 37, 42 and 47 (45044f1, 34c61cc, ef91b85,
+  6a5d250, b476dfd), SIGNOFF OPEN in run 27 and SIGNOFF FAIL in the
+  release runs 22, 37, 42 and 47. The item is in `signoff/pending` with a
+  reason that starts with 'tool:'; `make eco-top-unchanged` stands in.
+  Every other check of that level passed in runs 27, 37, 42 and 47.
+- One mutant of the ECO walker survives in runs 26, 29, 31, 35, 41 and 46 and
   in the function checks at 313812d and 7fc673d (the
   lost reset of `list_count`, `walk_loop.sv:255`): 19 of 20 control
   mutants caught with the walker bench, above the bar of 14. Its base twin
   (`walk_loop.sv:248`), proved equivalent in run 30, survived in run 34
   and in the function checks at ef91b85 and fd3a360, and was set aside in
   run 39 and in the function check at 313812d, and survived again in the
-  function check at 7fc673d. Every hit clears the counter
+  function check at 7fc673d and in run 44. Every hit clears the counter
   before it is used, so no output shows the reset value; signoff's proof
-  of that does not always settle in its time (`tb/README.rst`, sections 7
-  and 10).
-- Hold at FF is thin in the slice (+2.9 ps in runs 18, 23, 32 and 38, at
-  45044f1, 34c61cc, 66865b1 and 6a5d250), and the flat timing of both revisions
+  of that does not always settle (in runs 44 and 46 its logs end at the
+  proof's bound of eight time frames without a verdict; `tb/README.rst`,
+  sections 7 and 10).
+- Hold at FF is thin in the slice (+2.9 ps in runs 18, 23, 32, 38 and 43,
+  at 45044f1, 34c61cc, 66865b1, 6a5d250 and b476dfd), and the flat timing of both revisions
   has the same worst hold path.
 - Power and IR drop rest on typical-only SRAM views; DRC covers sampled
   windows, LVS traces metal to pins without devices, and the kit has no
