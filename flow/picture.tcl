@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Layout picture of a placed level
+# Layout picture of a placed or routed level (PICTURE_DEF names the DEF)
 # ============================================================================
 
 source flow/settings.tcl

@@ -223,6 +223,18 @@ first copy 8 + k cycles after its descriptor, because each dropped node
 still takes its read. The 11-cycle latency target is measured on trees
 whose first branch is sent.
 
+## Layout pictures
+
+The pictures in `doc/images/` are generated files: `flow/picture.tcl` draws
+them from the placed (`LEVEL_placed.png`) or routed (`LEVEL.png`) DEF of
+each level with the targets in the command table below. The ECO top has no
+picture of its own, since its DEF equals the base top's byte for byte
+(`make eco-top-unchanged`), so `p2mp_top.png` shows both revisions of the
+top. Redrawn from a build of commit bb19c27 (every stage's content stamp
+up to date), the routed pictures equal the committed ones byte for byte;
+the placed pictures were renewed from that build, since the committed ones
+still showed the outlines from before the RTL freeze.
+
 ## Repository
 
 | Folder | Content |
@@ -252,7 +264,9 @@ in `tools/` only. `build/` holds every result and is never committed.
 |---|---|
 | `make test` | the test command: what CI runs (`.ci/run`) |
 | `make synth` | synthesized netlists of every level, with cell counts |
-| `make place` | every level through placement, with pictures and the layout-target check |
+| `make place` | every level through placement |
+| `make check-layout` | the layout-target check of every placed level (`make signoff` runs it with its bad input, `make test` on the walker alone) |
+| `make pictures` | the routed layout pictures of the base levels in `doc/images/` (`make flow-pictures` for the placed ones, `make repl_walker_eco-final-picture` for the ECO walker) |
 | `make signoff` | both revisions from a clean checkout to GDS, then `signoff run` of every level and the own checks (`RELEASE=--release` for the release bars, `RECORD=--record` to renew `runs/signoff.csv`) |
 | `make views REVISION=base` | hand-off views in `build/views/base/` (`REVISION=eco` for the ECO revision): DEF, GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `make views-manifest REVISION=base` | `runs/views-base.rst`, the file list of those views with sizes, SHA-256, and SHA-256 without the write dates of GDS and SPEF |
