@@ -24,15 +24,17 @@ module egress_sink (
   end
 
   always @(negedge clk) begin
-    // A core reset empties the egress buffer, which the top checks itself
+    // A core reset empties the egress buffer, which the top checks itself.
+    // Mode 3 keeps ready at 1 through the reset, so that the bench sees any
+    // copy that the port still gives.
     if (!monitors_on || core_in_reset) begin
-      ready        = 1'b0;
+      ready        = monitors_on && egress_mode == 3;
       head_waiting = 1'b0;
     end else begin
 
       // Ready pattern for the coming edge
       case (egress_mode)
-        0:       ready = 1'b1;
+        0, 3:    ready = 1'b1;
         1:       ready = $urandom_range(99) < egress_ready_percent;
         default: ready = 1'b0;
       endcase

@@ -3,6 +3,8 @@
 // Self-checking testbench of the replication engine
 // ============================================================================
 
+`timescale 1ns/1ps
+
 module p2mp_tb;
 
   import p2mp_model_pkg::*;
@@ -1441,6 +1443,139 @@ module p2mp_tb;
     reset_after_withdrawn();
   endtask
 
+  // Core resets with busy ports
+  localparam int PORT_PHASES  = 24;
+  localparam int PORT_LOW_NS  = 20;
+  localparam int PORT_TRAFFIC = 40;
+
+  task automatic run_reset_ports();
+    int resets;
+    int failed;
+    bit case_failed;
+    resets = 0;
+    failed = 0;
+    standard_tables(1, 4, 1);
+    for (int phase = 0; phase < PORT_PHASES; phase++) begin
+      for (int held_ready = 0; held_ready < 2; held_ready++) begin
+        busy_port_reset(phase, held_ready[0], case_failed);
+        resets++;
+        failed += case_failed;
+
+        // Descriptors left at the ports are misses against the cleared tables
+        drain(2000);
+        forget_tables();
+        standard_tables(1, 4, 1);
+      end
+    end
+
+    // Traffic on the reloaded tables after the last reset
+    traffic(30, 80);
+    drain(4000);
+    check_registers();
+    $display("reset ports: %0d phases, %0d resets, %0d failed", PORT_PHASES, resets, failed);
+  endtask
+
+  function automatic bit ports_busy(bit held_ready);
+    return ing_ready[0] === 1'b1 && ing_ready[1] === 1'b1 && ing_ready[2] === 1'b1 && ing_ready[3] === 1'b1 &&
+           egr_valid === 1'b1 && egr_ready === held_ready;
+  endfunction
+
+  // rst_n falls (PHASE + 0.5) / 24 of a cycle after edge 0, so edge 1 is
+  // the next edge. The ports are sampled just after the negative edge that
+  // follows edge K, where the flags show what edge K left and the valids
+  // what edge K + 1 is offered.
+  task automatic busy_port_reset(int phase, bit held_ready, output bit failed);
+    int     errors_before;
+    longint released;
+    bit     ready [4];
+    bit     valid [4];
+    bit     copy_valid;
+    bit     copy_ready;
+    bit     all_ready;
+    string  name;
+
+    errors_before = errors;
+    released      = 0;
+    name          = $sformatf("phase %0d, egr_ready %0d", phase, held_ready);
+
+    // Busy ports, egress ready or stalled
+    egress_mode = held_ready ? 3 : 0;
+    traffic(PORT_TRAFFIC, 50);
+    wait_cycles(12);
+    if (!held_ready) begin
+      egress_mode = 2;
+      wait_cycles(3);
+    end
+
+    // Edge 0 is the first edge after which every flag shows a busy port.
+    // The flags are read 1 ps after it, ahead of the earliest fall. The
+    // walker takes fewer descriptors than four ports offer, so the queues
+    // fill some 30 cycles after the traffic starts.
+    for (int tries = 0; tries < 12 && (tries == 0 || !ports_busy(held_ready)); tries++) begin
+      @(posedge clk);
+      #(0.001);
+    end
+    fork
+      begin
+        #(period_ns * (real'(phase) + 0.5) / real'(PORT_PHASES) - 0.001);
+        rst_n         = 1'b0;
+        core_in_reset = 1'b1;
+        #(real'(PORT_LOW_NS));
+        rst_n    = 1'b1;
+        released = cycle;
+      end
+      begin
+        all_ready = 1'b0;
+        for (int k = 0; !all_ready && k < 400; k++) begin
+          @(negedge clk);
+          #(0.01);
+          for (int s = 0; s < SLICES; s++) begin
+            ready[s] = ing_ready[s] === 1'b1;
+            valid[s] = ing_valid[s] === 1'b1;
+          end
+          copy_valid = egr_valid === 1'b1;
+          copy_ready = egr_ready === 1'b1;
+          all_ready  = ready[0] && ready[1] && ready[2] && ready[3] && released != 0;
+
+          // Ports busy for edge 1
+          if (k == 0) begin
+            for (int s = 0; s < SLICES; s++)
+              check(ready[s] && valid[s], $sformatf("ing%0d not busy at the fall of rst_n, ready %0d, valid %0d (%s)",
+                                                    s, ready[s], valid[s], name));
+            check(copy_valid && copy_ready == held_ready,
+                  $sformatf("egress not busy at the fall of rst_n, egr_valid %0d (%s)", copy_valid, name));
+            all_ready = 1'b0;
+
+          // Ports closed from edge 1 to the end of the clear
+          end else if (!all_ready) begin
+            for (int s = 0; s < SLICES; s++)
+              check(!ready[s], $sformatf("ing%0d_ready 1 after edge %0d of a core reset (%s)", s, k, name));
+            check(!copy_valid, $sformatf("egr_valid 1 after edge %0d of a core reset (%s)", k, name));
+            for (int s = 0; s < SLICES; s++)
+              check(!(ready[s] && valid[s]),
+                    $sformatf("descriptor taken on ing%0d at edge %0d of a core reset (%s)", s, k + 1, name));
+            check(!(copy_valid && copy_ready),
+                  $sformatf("copy taken at egress at edge %0d of a core reset (%s)", k + 1, name));
+          end
+
+          // Descriptors taken up to edge 1 are dropped with the tables
+          if (k == 5) begin
+            flush();
+            clear_tables();
+            clear_registers();
+          end
+        end
+        check(all_ready, $sformatf("ingress not ready 400 cycles after a core reset (%s)", name));
+        check(cycle - released == READY_EDGE,
+              $sformatf("ingress ready at edge %0d after rst_n rose, specified %0d (%s)", cycle - released,
+                        READY_EDGE, name));
+      end
+    join
+    core_in_reset = 1'b0;
+    egress_mode   = 0;
+    failed        = errors != errors_before;
+  endtask
+
   task automatic run_ring_reset();
     int         status;
     bit [31:0]  none[$];
@@ -2037,7 +2172,13 @@ module p2mp_tb;
       "backpressure": run_backpressure();
       "ring":         run_ring();
       "collide":      run_collide();
-      "core_reset":   run_core_reset();
+      // A bench may have twelve runs, so core_reset also makes the resets of
+      // reset_ports, which runs alone as well
+      "core_reset": begin
+        run_core_reset();
+        run_reset_ports();
+      end
+      "reset_ports":  run_reset_ports();
       "ring_reset":   run_ring_reset();
       "limit":        run_limit();
       "saturate":     run_saturate();

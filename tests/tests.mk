@@ -1,10 +1,10 @@
 # ============================================================================
 # tests.mk
-# Scan shift simulation, four-state reset check and the walker's clear_hit
+# Scan shift simulation, reset checks and the walker's clear_hit
 # ============================================================================
 
 # The root Makefile includes this file after tools/tools.mk. It takes BUILD,
-# LEVELS, RTL_p2mp_top and RTL_repl_walker from the Makefile and PNR, PYTHON
+# LEVELS and the RTL_ lists of the levels from the Makefile and PNR, PYTHON
 # and SIM_TOOL from tools.mk. The checks take seconds, so they run on every
 # call and keep no stamps.
 
@@ -184,23 +184,27 @@ CLEAR_HIT_BAD   := tests/cases/walker/short_clear.patch
 # The first failure that the bad input must give
 CLEAR_HIT_FAILURE := copies from the cleared table, expected 2048
 
-# $(call walker_tb_run,DIR,FILES,PLUSARGS,PREFIX): file list and one run of
-# the walker bench, whose lines that start with PREFIX, BENCH or ERROR are
-# shown. The ECO checks (eco/checks.mk) call it too.
-define walker_tb_run
+# $(call bench_run,DIR,TOP,FILES,PLUSARGS,PREFIX): file list and one run of
+# the bench TOP, whose lines that start with PREFIX, BENCH or ERROR are
+# shown
+define bench_run
 	$(if $(value check_sim),,$(error check_sim is not set, see tools/tools.mk))
 	@mkdir -p $(1)
-	@for file in $(2); do \
+	@for file in $(3); do \
 	  test -f $$file || { echo "$$file is missing"; exit 1; }; \
 	done
-	@printf '%s\n' $(2) > $(1)/files.f
-	@if $(call check_sim,$(1)/files.f,walker_tb,$(CHECK_SEED),$(3)) > $(1)/sim.log 2>&1; then \
+	@printf '%s\n' $(3) > $(1)/files.f
+	@if $(call check_sim,$(1)/files.f,$(2),$(CHECK_SEED),$(4)) > $(1)/sim.log 2>&1; then \
 	  echo 0 > $(1)/status; \
 	else \
 	  echo $$? > $(1)/status; \
 	fi
-	@grep -E "^($(4)|BENCH|ERROR)" $(1)/sim.log || tail -n 20 $(1)/sim.log
+	@grep -E "^($(5)|BENCH|ERROR)" $(1)/sim.log || tail -n 20 $(1)/sim.log
 endef
+
+# $(call walker_tb_run,DIR,FILES,PLUSARGS,PREFIX): one run of the walker
+# bench. The ECO checks (eco/checks.mk) call it too.
+walker_tb_run = $(call bench_run,$(1),walker_tb,$(2),$(3),$(4))
 
 # A run passes when the simulator ends well and the last line is BENCH PASS.
 walker_tb_passed = [ "$$(cat $(1)/status)" = 0 ] && [ "$$(tail -n 1 $(1)/sim.log)" = "BENCH PASS" ] && \
@@ -245,7 +249,51 @@ walker-clear-hit-bad:
 	$(call walker_tb_must_fail,$@,$(CLEAR_HIT_BUILD)/bad,$(CLEAR_HIT_FAILURE),a clear that stops one row short)
 
 # ============================================================================
+# Ports at the start of a core reset
+# ============================================================================
+
+# The top-level bench's reset_ports test and the slice bench's reset test
+# on the RTL: no port takes a transfer after the first edge of a reset, and
+# each opens at its specified edge after the release (tb/README.rst
+# sections 2 and 3). The bad input takes the gating of the port flags out
+# of the top and the slice, and both tests must report a ready flag still 1
+# after edge 1.
+TOP_TB_FILES      := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv \
+                     model/p2mp_model_pkg.sv tb/p2mp_tb_pkg.sv tb/ingress_driver.sv tb/egress_sink.sv \
+                     tb/ring_host.sv tb/p2mp_tb.sv
+SLICE_TB_FILES    := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv \
+                     model/p2mp_model_pkg.sv tb/p2mp_tb_pkg.sv tb/slice_tb.sv
+RESET_PORTS_BUILD := $(BUILD)/reset-ports
+RESET_PORTS_BAD   := tests/cases/reset/late_port_flags.patch
+# The first failures that the bad input must give
+RESET_PORTS_TOP_FAILURE   := ing0_ready 1 after edge 1 of a core reset
+RESET_PORTS_SLICE_FAILURE := in_ready 1 after edge 1 of a 1-cycle reset
+
+# $(call reset_ports_runs,DIR,PREFIX): both tests on the RTL files under PREFIX
+define reset_ports_runs
+	$(call bench_run,$(1)/top,p2mp_tb,$(addprefix $(2),$(RTL_p2mp_top)) $(TOP_TB_FILES),+test=reset_ports,reset ports)
+	$(call bench_run,$(1)/slice,slice_tb,$(addprefix $(2),$(RTL_lsp_slice)) $(SLICE_TB_FILES),+test=reset,slice resets)
+endef
+
+.PHONY: reset-ports reset-ports-bad
+
+reset-ports:
+	$(call reset_ports_runs,$(RESET_PORTS_BUILD),)
+	@$(call walker_tb_passed,$(RESET_PORTS_BUILD)/top) \
+	  || { echo "reset-ports: reset_ports FAILED, see $(RESET_PORTS_BUILD)/top/sim.log"; exit 1; }
+	@$(call walker_tb_passed,$(RESET_PORTS_BUILD)/slice) \
+	  || { echo "reset-ports: slice bench FAILED, see $(RESET_PORTS_BUILD)/slice/sim.log"; exit 1; }
+	@echo "reset-ports: every port closes after the first edge of a core reset and opens at its edge"
+
+reset-ports-bad:
+	$(call walker_tb_patched,$@,rtl,$(RESET_PORTS_BUILD)/bad,$(RESET_PORTS_BAD))
+	$(call reset_ports_runs,$(RESET_PORTS_BUILD)/bad,$(RESET_PORTS_BUILD)/bad/)
+	$(call walker_tb_must_fail,$@,$(RESET_PORTS_BUILD)/bad/top,$(RESET_PORTS_TOP_FAILURE),a late ready flag at the top)
+	$(call walker_tb_must_fail,$@,$(RESET_PORTS_BUILD)/bad/slice,$(RESET_PORTS_SLICE_FAILURE),a late in_ready at the slice)
+
+# ============================================================================
 # Group
 # ============================================================================
 
-own-checks: scan-shift scan-shift-bad reset-check reset-check-bad walker-clear-hit walker-clear-hit-bad
+own-checks: scan-shift scan-shift-bad reset-check reset-check-bad walker-clear-hit walker-clear-hit-bad \
+            reset-ports reset-ports-bad
