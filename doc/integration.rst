@@ -124,7 +124,11 @@ low. The core reset then passes a stretch that holds it for at least 16
 ``clk`` cycles, however short the pulse on ``rst_n``. One register after
 the stretch resets the top's core logic, and each partition registers that
 reset once more, so the partitions enter and leave reset one ``clk`` edge
-after the top. ``ring_rst_n`` reaches the ring port only.
+after the top. The top gates every ``ingN_ready`` and ``egr_valid`` with its
+reset register, so the ports close at the first ``clk`` edge after
+``rst_n`` falls. A transfer at that edge is still made, and the reset drops
+every descriptor and copy held in the engine. ``ring_rst_n`` reaches the
+ring port only.
 
 After ``rst_n`` rises, the steps below follow. Only then do the ingress
 ports accept descriptors, and the ring answers requests for a slice or the

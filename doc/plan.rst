@@ -112,7 +112,13 @@ at least 16 ``clk`` cycles, however short the pulse on ``rst_n``. One
 register after the stretch drives the ``rst_n`` inputs of the five
 partitions and the core logic of the top. Each partition registers its
 ``rst_n`` once more before use, so the partitions enter and leave reset
-exactly one edge after the top. ``ring_rst_n`` is synchronized on
+exactly one edge after the top. The egress stage and the slices' ready
+flags would therefore still be 1 after the first edge of a reset, so the top
+ANDs the register into every ``ingN_ready`` and into ``egr_valid``, and the
+ports close at the first edge after ``rst_n`` falls. Inside the slice, the
+``in_ready`` flip-flop takes ``rst_n`` ahead of the partition's own
+register, so the slice's port closes at the first edge that samples
+``rst_n`` low. ``ring_rst_n`` is synchronized on
 ``ring_clk`` and reaches only the ring port.
 
 The architecture synchronized ``rst_n`` without a minimum length. A pulse

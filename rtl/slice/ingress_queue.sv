@@ -8,6 +8,7 @@ module ingress_queue #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_reset,
   input  logic        scan_en,
   input  logic        hold,
   input  logic        in_valid,
@@ -119,7 +120,7 @@ module ingress_queue #(
   assign room = pop | (push ? (count < ONE_SHORT) : (count != FULL));
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | port_reset) begin
       in_ready <= 1'b0;
     end else begin
       in_ready <= room & ~hold;

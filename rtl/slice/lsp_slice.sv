@@ -39,12 +39,17 @@ module lsp_slice #(
 
   logic rst_q;
   logic reset;
+  logic port_reset;
 
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
   end
 
   assign reset = ~rst_q;
+
+  // The ready flag takes rst_n ahead of rst_q, so that the ingress port
+  // closes at the first edge that samples rst_n low.
+  assign port_reset = ~rst_n;
 
   // ------------------------------------------------------------------------
   // E0: ingress queue
@@ -61,6 +66,7 @@ module lsp_slice #(
   ) u_queue (
     .clk        (clk),
     .reset      (reset),
+    .port_reset (port_reset),
     .scan_en    (scan_en),
     .hold       (clear_continues),
     .in_valid   (in_valid),

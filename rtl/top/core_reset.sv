@@ -34,8 +34,8 @@ module core_reset (
   end
 
   // Registered core reset
-  // The synchronizer output is ANDed in so that the reset starts at the first
-  // edge after rst_n falls, together for the top and every partition.
+  // The synchronizer output is ANDed in so that the register falls at the
+  // first edge after rst_n falls.
   always_ff @(posedge clk) begin
     core_rst_n <= sync_rst_n & stretch_done;
   end

@@ -51,6 +51,7 @@ module p2mp_top import p2mp_pkg::*; import ring_pkg::*; (
   logic [RES_W-1:0]       tree_data;
   logic                   copy_valid;
   logic                   copy_credit;
+  logic                   egress_valid;
   logic [COPY_W-1:0]      copy_desc;
   logic [63:0]            fail_map_q;
   logic [PARTITIONS-1:0]  cfg_req_valid;
@@ -73,12 +74,14 @@ module p2mp_top import p2mp_pkg::*; import ring_pkg::*; (
   );
 
   // Ingress ports
+  // The slices and the egress stage take core_rst_n one edge after it falls,
+  // so it gates their flags to close every port at the first edge of a reset.
   assign ing_valid = {ing3_valid, ing2_valid, ing1_valid, ing0_valid};
   assign ing_desc  = {ing3_desc, ing2_desc, ing1_desc, ing0_desc};
-  assign ing0_ready = ing_ready[0];
-  assign ing1_ready = ing_ready[1];
-  assign ing2_ready = ing_ready[2];
-  assign ing3_ready = ing_ready[3];
+  assign ing0_ready = ing_ready[0] & core_rst_n;
+  assign ing1_ready = ing_ready[1] & core_rst_n;
+  assign ing2_ready = ing_ready[2] & core_rst_n;
+  assign ing3_ready = ing_ready[3] & core_rst_n;
   // Slice 0
   lsp_slice u_slice0 (
     .clk           (clk),
@@ -224,10 +227,12 @@ module p2mp_top import p2mp_pkg::*; import ring_pkg::*; (
     .copy_valid  (copy_valid),
     .copy_desc   (copy_desc),
     .copy_credit (copy_credit),
-    .egr_valid   (egr_valid),
+    .egr_valid   (egress_valid),
     .egr_desc    (egr_desc),
     .egr_ready   (egr_ready)
   );
+
+  assign egr_valid = egress_valid & core_rst_n;
 
   // Configuration responses
   // An idle partition drives zero, so the responses are ORed.
