@@ -50,8 +50,9 @@ output changes on the rising edge of its clock.
    ``scan_out``        out   24        --       scan chain outputs
    =================== ===== ========= ======== ==========================================
 
-In functional mode ``scan_en`` and ``test_mode`` are 0. Scan chain 4P+K
-(P = 0 to 3 for ``u_slice0`` to ``u_slice3``, P = 4 for ``u_walker``,
+Each clock runs at its rated frequency or below, and the ratio of the two
+is free. In functional mode ``scan_en`` and ``test_mode`` are 0. Scan chain
+4P+K (P = 0 to 3 for ``u_slice0`` to ``u_slice3``, P = 4 for ``u_walker``,
 K = 0 to 3) runs through chain K of that partition. Chains 20 to 22 hold the
 top's ``clk`` registers and chain 23 its ``ring_clk`` registers. The ASAP7
 scan flip-flop has an inverting output, so the shifted value is inverted at
@@ -65,13 +66,13 @@ ignored on input.
 
 .. table:: Ingress descriptor (64 bits)
 
-   ======= ===== =====================
-   Bits    Field Meaning
-   ======= ===== =====================
-   19:0    label incoming MPLS label
-   31:20   iface ingress interface
+   ======= ====== =====================
+   Bits    Field  Meaning
+   ======= ====== =====================
+   19:0    label  incoming MPLS label
+   31:20   iface  ingress interface
    63:32   handle packet handle
-   ======= ===== =====================
+   ======= ====== =====================
 
 .. table:: Context, half of a bucket (64 bits)
 
@@ -203,13 +204,13 @@ cases. Each is decided from registered state.
 
 .. table:: Walk pauses
 
-   ============================================ ====================
-   Case                                         Cycles lost
-   ============================================ ====================
-   no free entry in the egress stage            until one is freed
-   table access to the bank of the current node 2
-   table access to another node bank            1
-   ============================================ ====================
+   ============================================================================= ==================
+   Case                                                                          Cycles lost
+   ============================================================================= ==================
+   no free entry in the egress stage                                             until one is freed
+   table access to the bank of the node last read (a list node or a bypass node) 2
+   table access to another node bank                                             1
+   ============================================================================= ==================
 
 A table access to a node bank also delays by one cycle a walker that is
 idle, since no tree leaves the queue at that edge.
@@ -290,9 +291,11 @@ notice in every cycle.
 ====================
 
 A descriptor is accepted at an edge where ``ingN_valid`` and ``ingN_ready``
-are both 1. ``ingN_ready`` comes from a flip-flop and is 1 only when the
-queue of slice N can take a descriptor in that cycle, so a source may keep
-``ingN_valid`` at 1 for back-to-back transfers. The queue holds
+are both 1. A source holds ``ingN_valid`` and ``ingN_desc`` steady until
+the descriptor is accepted. ``ingN_ready`` comes from a flip-flop, gated
+only by the core reset, and is 1 only when the queue of slice N can take a
+descriptor in that cycle, so a source may keep ``ingN_valid`` at 1 for
+back-to-back transfers. The queue holds
 ``INGRESS_DEPTH`` descriptors (24). A slice accepts one descriptor per
 cycle while its queue has room, and starts one lookup per cycle while its
 credits toward the merge last (6 credits, enough for one lookup per cycle).
@@ -371,8 +374,9 @@ The engine inserts its own response and event frames only after six idle
 cycles: it starts one in a cycle in which no forwarded word is waiting and
 ``ring_in_valid`` is 0, and then sends it whole. A host must therefore leave
 gaps of at least seven idle cycles after a request for the response to
-return. An event frame is one header word with operation 3 and a source
-mask in bits 4:0 (bit P for slice P, bit 4 for the walker), sent once for
+return. An event frame is one header word with hop count 0, operation 3,
+the source mask in bits 4:0 (bit P for slice P, bit 4 for the walker) and
+every other bit 0. It is sent once for
 every new error that a partition reports. Errors that arrive while an event
 frame is being prepared share the next frame.
 
@@ -380,11 +384,13 @@ frame is being prepared share the next frame.
 -------------------------
 
 The engine handles one request at a time. A request is outstanding from the
-end of its frame until the last word of its response has been sent. A host
-must wait for the response to every request, writes included. A request
-frame taken while another is outstanding is discarded without a response
-and sets the overrun bit of the top status register, and the outstanding
-request is not disturbed.
+end of its frame until three ``ring_clk`` cycles before the last word of its
+response leaves, and a later request frame is judged by the cycle in which
+its header arrives. A host must wait for the response to every request,
+writes included. A request frame taken while another is outstanding is
+discarded without a response and sets the overrun bit of the top status
+register alone, whatever its length, and the outstanding request is not
+disturbed.
 
 7.3 Resets
 ----------
@@ -392,21 +398,29 @@ request is not disturbed.
 A ring reset alone returns the ring side to idle and drops any frame being
 received, forwarded or sent. The core goes on forwarding traffic. A request
 that was already passed to the core completes there, and its response is
-discarded. After a ring reset the engine ignores ring words until it has
-seen one cycle with ``ring_in_valid`` 0, so the tail of a cut frame is never
-taken as a header. An idle cycle during the reset counts, so a frame may
-start in the first cycle after the reset ends.
+discarded. An event frame that waits to be sent is dropped too, and errors
+that reach the ring side after the reset give frames as usual. After a ring
+reset the engine ignores ring words until it has seen one cycle with
+``ring_in_valid`` 0, so the tail of a cut frame is never taken as a header.
+An idle cycle during the reset counts, and a frame that starts during the
+reset is cut too. A frame may therefore start in the first cycle after the
+reset ends only when ``ring_in_valid`` was 0 in the last cycle of the
+reset.
 
-A core reset alone holds the core in reset for at least 16 ``clk`` cycles,
-however short the pulse on ``rst_n``, and then clears every table bank (256
-cycles, all banks in parallel). From the start of the reset to the end of
-the clear, every ``ingN_ready`` is 0, ``egr_valid`` is 0, the core-busy bit
-of the top status register is 1, and every request for a slice or the
-walker is answered with BUSY. A request that a core reset meets while the
-core is handling it is answered with ABORTED (or with OK, if it had
-completed). The ring keeps forwarding frames through a core reset. After the
-clear, ``ingN_ready`` rises and the tables read as 0, so every lookup misses
-until the host loads the tables again.
+A core reset alone starts at the first ``clk`` edge after ``rst_n`` falls.
+It holds the core in reset for at least 16 ``clk`` cycles, however short
+the pulse on ``rst_n``, and then clears every table bank (256 cycles, all
+banks in parallel). A transfer at the first edge is still made. After that
+edge and until the end of the clear, every ``ingN_ready`` is 0,
+``egr_valid`` is 0, the core-busy bit of the top status register is 1, and
+every request for a slice or the walker is answered with BUSY. A request
+whose frame ends in the last two ``ring_clk`` cycles of the clear is either
+answered BUSY or carried out after the clear and answered OK. A core reset
+drops every descriptor, tree request and copy held in the engine. A request
+that a core reset meets while the core is handling it is answered with
+ABORTED (or with OK, if it had completed). The ring keeps forwarding frames
+through a core reset. After the clear, ``ingN_ready`` rises and the tables
+read as 0, so every lookup misses until the host loads the tables again.
 
 Every ``ingN_ready`` is set by the 275th rising edge of ``clk`` after the
 rising edge of ``rst_n``, counting the first edge after the rise as edge 1,
@@ -445,9 +459,11 @@ Each partition decodes the 14-bit address of a request as listed below.
    =============== =================== ============================================
 
 A register that is not listed reads 0 and ignores writes. So does a table
-address whose fixed bits are not 0. The beat bits of a table address in a
-request frame are ignored, because the ring controller sets them itself for
-each beat. Targets 5 to 7 take the lengths of register requests.
+address whose fixed bits are not 0. The top has registers only, so an
+address of target 5 with bit 13 set reads 0 and ignores writes. The beat
+bits of a table address in a request frame are ignored, because the ring
+controller sets them itself for each beat. Targets 5 to 7 take the lengths
+of register requests.
 
 8.2 Table access
 ----------------
@@ -500,8 +516,10 @@ The walker registers are listed below.
                              reads 0 and ignores writes in the base revision
    1     PARITY_ERRORS R/C   15:0 node reads with bad parity
    2     LIMIT_ERRORS  R/C   15:0 walks ended by the walk-length limit
-   3     FIRST_ERROR   R/C   10:0 node pointer, 11 kind (0 parity, 1 limit),
-                             27:12 sub-LSP ID (0 for a table read), 31 valid
+   3     FIRST_ERROR   R/C   10:0 node pointer (for a limit error, the pointer
+                             of the 2,048th list node), 11 kind (0 parity,
+                             1 limit), 27:12 sub-LSP ID (0 for a table read),
+                             31 valid
    ===== ============= ===== =====================================================
 
 Each parity error and each limit error raises one error event. Errors found
@@ -527,7 +545,8 @@ bit, so STATUS reads 0 after a reset until the next drop, whether or not the
 walker has work. The other STATUS bits read 0.
 
 The top registers (target 5) are listed below. They are held on the ring
-clock and are answered without crossing to the core.
+clock and are answered without crossing to the core. A ring reset clears
+the overrun and framing-error bits, and a core reset leaves them.
 
 .. table:: Top registers
 
@@ -550,13 +569,16 @@ The outcome where requests meet on one address or resource is given below.
    ring write and lookup on one bucket              order free, each word whole; a lookup
                                                     issued in the cycle after the write sees it
    ring write and walk on one node                  order free, each word whole
-   ring access to the bank of the current node      walk pauses 2 cycles, then re-reads the node
+   ring access to the bank of the node last read    walk pauses 2 cycles, then re-reads the node
    ring access to another node bank                 walk pauses 1 cycle
    ``fail_map`` change during a walk                the walk keeps its snapshot; the next tree
                                                     whose root read is 2 or more cycles later
                                                     takes the new value
    second request while one is outstanding          second discarded, overrun set
-   request during core reset or clear               BUSY response, nothing done
+   request during core reset or clear               BUSY response, nothing done; a frame
+                                                    that ends in the last two ``ring_clk``
+                                                    cycles of the clear may instead be
+                                                    carried out after it and answered OK
    core reset while the core handles a request      ABORTED (or OK if complete)
    ring reset while the core handles a request      request completes, response discarded
    ring reset in mid-frame                          frame dropped, words ignored until idle

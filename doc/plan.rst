@@ -609,9 +609,11 @@ partition. The master sends no request while the partition's ``cfg_busy`` is
 1.
 
 Each partition registers the request at its input, performs it, and answers
-with exactly one ``cfg_rsp_valid`` pulse within 8 cycles. ``cfg_rsp_data`` is
-0 whenever ``cfg_rsp_valid`` is 0, so the responses are combined by an OR
-along the channel. The broadcast and the OR keep the number of nets that
+with exactly one ``cfg_rsp_valid`` pulse within 8 cycles, a write with data
+0. ``cfg_rsp_data`` is 0 whenever ``cfg_rsp_valid`` is 0, so the responses
+are combined by an OR along the channel. ``err_event`` is a one-cycle pulse
+for each read that counts a parity error (in the walker, for each cycle that
+finds errors). The broadcast and the OR keep the number of nets that
 cross the channel between slices and walker small (finding R10). The address
 map and the registers are given in Eukelade-P2MP replication engine ports,
 section 8.

@@ -142,17 +142,17 @@ are listed below.
 
 .. table:: Sign-off figures of the walker, base and ECO
 
-   ========================= ============ ============
-   Figure                    Base         ECO
-   ========================= ============ ============
-   Setup slack, SS           +148.2 ps    +56.2 ps
-   Hold slack, FF            +7.0 ps      +7.6 ps
-   Cells added               none         107
-   Cells moved               none         0
-   Cells removed             none         79
-   Nets rerouted             none         390
-   ``cells_added + cells_moved`` goal     107 of 200
-   ========================= ============ ============
+   =================================== ============ ============
+   Figure                              Base         ECO
+   =================================== ============ ============
+   Setup slack, SS                     +148.2 ps    +56.2 ps
+   Hold slack, FF                      +7.0 ps      +7.6 ps
+   Cells added                         none         107
+   Cells moved                         none         0
+   Cells removed                       none         79
+   Nets rerouted                       none         390
+   ``cells_added + cells_moved`` goal               107 of 200
+   =================================== ============ ============
 
 The ECO costs 92.0 ps of setup margin, all of it on the credit count and
 copy build, and no hold margin. The rtl check proved 4,064 of 4,065 points
