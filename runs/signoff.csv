@@ -3,52 +3,52 @@ lsp_slice,bench_cycles,24866
 lsp_slice,bench_first_copy_latency_cycles,8
 lsp_slice,bench_slice_lookups_per_cycle,1
 lsp_slice,bench_walk_reads_per_cycle,1
-lsp_slice,cell_area_um2,1380.93
+lsp_slice,cell_area_um2,1404.36
 lsp_slice,core_area_um2,12643.5
 lsp_slice,die_area_um2,12643.5
 lsp_slice,excepted_endpoints,0
 lsp_slice,exceptions,4
-lsp_slice,hold_slack_ns,0.002882
+lsp_slice,hold_slack_ns,0.004187
 lsp_slice,period_ns,1.176
-lsp_slice,power_mw,22.1922
-lsp_slice,setup_slack_ns,0.216736
-lsp_slice,synth_cells,4861
+lsp_slice,power_mw,22.2112
+lsp_slice,setup_slack_ns,0.226195
+lsp_slice,synth_cells,4895
 lsp_slice,timed_endpoints,9640
-lsp_slice,wire_length_um,107209
+lsp_slice,wire_length_um,106702
 p2mp_top,bench_cycles,24866
 p2mp_top,bench_first_copy_latency_cycles,8
 p2mp_top,bench_slice_lookups_per_cycle,1
 p2mp_top,bench_walk_reads_per_cycle,1
-p2mp_top,cell_area_um2,2053.62
+p2mp_top,cell_area_um2,2021.62
 p2mp_top,core_area_um2,80728.9
 p2mp_top,die_area_um2,80728.9
 p2mp_top,excepted_endpoints,1160
 p2mp_top,exceptions,24
-p2mp_top,hold_slack_ns,0.009938
+p2mp_top,hold_slack_ns,0.008275
 p2mp_top,max_delays_ns,11.176
 p2mp_top,period_ns,1.176
 p2mp_top,power_mw,126.688
-p2mp_top,setup_slack_ns,0.163413
-p2mp_top,synth_cells,6057
+p2mp_top,setup_slack_ns,0.157243
+p2mp_top,synth_cells,5867
 p2mp_top,timed_endpoints,13012
-p2mp_top,wire_length_um,167948
+p2mp_top,wire_length_um,161608
 p2mp_top_eco,bench_cycles,24865
 p2mp_top_eco,bench_first_copy_latency_cycles,8
 p2mp_top_eco,bench_slice_lookups_per_cycle,1
 p2mp_top_eco,bench_walk_reads_per_cycle,1
-p2mp_top_eco,cell_area_um2,2053.62
+p2mp_top_eco,cell_area_um2,2021.62
 p2mp_top_eco,core_area_um2,80728.9
 p2mp_top_eco,die_area_um2,80728.9
 p2mp_top_eco,excepted_endpoints,1160
 p2mp_top_eco,exceptions,24
-p2mp_top_eco,hold_slack_ns,0.009938
+p2mp_top_eco,hold_slack_ns,0.008275
 p2mp_top_eco,max_delays_ns,11.176
 p2mp_top_eco,period_ns,1.176
 p2mp_top_eco,power_mw,126.712
-p2mp_top_eco,setup_slack_ns,0.163413
-p2mp_top_eco,synth_cells,6057
+p2mp_top_eco,setup_slack_ns,0.157243
+p2mp_top_eco,synth_cells,5867
 p2mp_top_eco,timed_endpoints,13012
-p2mp_top_eco,wire_length_um,167948
+p2mp_top_eco,wire_length_um,161608
 repl_walker,bench_cycles,24866
 repl_walker,bench_first_copy_latency_cycles,8
 repl_walker,bench_slice_lookups_per_cycle,1
