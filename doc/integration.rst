@@ -21,23 +21,24 @@ replication engine ports, and the design in Eukelade-P2MP replication
 engine specification.
 
 The levels are listed below with their outlines, which were fixed at RTL
-freeze, and their routed figures from the whole sign-off runs 13 to 15 at
-commit ea1ca8d (``runs/runs.rst``).
+freeze, and their routed figures from the release runs 48 to 50 at commit
+e69ffb4 (``runs/runs.rst``).
 
 .. table:: Levels
 
    =============== ============================ =============== =========== ========= ========= ===
    Level           Instances                    Outline (um)    Utilization Setup, SS Hold, FF  Run
    =============== ============================ =============== =========== ========= ========= ===
-   ``lsp_slice``   ``u_slice0`` to ``u_slice3`` 70.524 x 179.28 55.7%       +216.7 ps +2.9 ps   13
-   ``repl_walker`` ``u_walker``                 202.392 x 58.32 55.9%       +148.2 ps +7.0 ps   14
-   ``p2mp_top``    the block itself             308.88 x 261.36 n/a         +163.4 ps +9.9 ps   15
+   ``lsp_slice``   ``u_slice0`` to ``u_slice3`` 70.524 x 179.28 55.9%       +226.2 ps +4.2 ps   48
+   ``repl_walker`` ``u_walker``                 202.392 x 58.32 55.9%       +148.2 ps +7.0 ps   49
+   ``p2mp_top``    the block itself             308.88 x 261.36 n/a         +157.2 ps +8.3 ps   50
    =============== ============================ =============== =========== ========= ========= ===
 
 Flat timing of the whole engine, with the final netlist and sign-off
 parasitics of every level linked into one design, gives +148.2 ps of setup
-at SS and +2.9 ps of hold at FF in mode func (``runs/flat-timing.rst``,
-commit ea1ca8d).
+at SS and +5.6 ps of hold at FF in mode func (the release call of runs 48
+to 52 at commit e69ffb4, ``runs/port-reset.rst``; method in
+``runs/flat-timing.rst``).
 
 2 Clocks, modes and resets
 ==========================
@@ -58,22 +59,23 @@ uncertainty of 10 ps, and cells and nets are derated by 5% early and late.
    Clock        Func (ns) Shift (ns) Mean arrival at registers Skew, SS (ps)
                                      SS / TT / FF (ps)
    ============ ========= ========== ========================= ==============
-   ``clk``      1.176     10.0       363.2 / 272.3 / 221.4     32.8
-   ``ring_clk`` 10.0      10.0       116.2 / 86.0 / 68.6       n/a
+   ``clk``      1.176     10.0       354.9 / 265.3 / 215.1     43.1
+   ``ring_clk`` 10.0      10.0       91.5 / 67.7 / 54.1        n/a
    ============ ========= ========== ========================= ==============
 
-The arrivals and the skew are those of the top's own registers in run 15
-(commit ea1ca8d). Across the hierarchy ``clk`` reaches the registers of all
-levels between 323.6 and 383.4 ps at SS (``runs/flat-timing.rst``). The
+The arrivals and the skew are those of the top's own registers in run 50
+(commit e69ffb4). Across the hierarchy ``clk`` reaches the registers of all
+levels between 324.5 and 379.8 ps at SS (the same call). The
 arrival of ``ring_clk`` was measured by sign-off only, not by the flat
 timing script.
 
 Every port budget of section 3 is counted from the clock edge at the
 registers, not at the clock port. The SDC gives each budget against the
 clock pin of the register that lies nearest the mean arrival
-(``u_merge.res_credit[1]`` for ``clk`` at the top in run 15). The chip's
-clock tree must therefore see the engine's ``clk`` pin as a sink with an
-insertion delay of about 363 ps at SS, and balance the launching and
+(``u_merge.slice_buffer[0].u_fifo.entry_slot[2].stored[35]`` for ``clk``
+at the top in run 50). The chip's clock tree must therefore see the
+engine's ``clk`` pin as a sink with an insertion delay of about 355 ps at
+SS, and balance the launching and
 capturing registers outside the engine against that arrival.
 
 2.2 Modes
@@ -97,7 +99,7 @@ each inside one clock domain and one level. Chain 4P + K runs through
 chain K of slice P (P = 0 to 3) or of the walker (P = 4). The ASAP7 scan
 flip-flop has an inverting output, so a shifted value is inverted at every
 stage. The chain lengths below are from the scan shift simulation on the
-final netlists of commit ea1ca8d (``runs/outline-freeze.rst``, section 3).
+final netlists of commit e69ffb4, in the release call of runs 48 to 52.
 
 .. table:: Scan chains
 
@@ -155,7 +157,8 @@ and then 4 ``ring_clk`` cycles, releases ``rst_n`` first and ``ring_rst_n``
 at the next falling edge of ``ring_clk``. That is the only power-up order
 that it runs. Its ``core_reset`` and ``ring_reset`` runs reset each domain
 alone in mid-traffic and access the engine in the first cycle after each
-reset, and pass in runs 13 to 15. In mode shift ``test_mode`` holds both
+reset, and pass in runs 48 to 52. The ``core_reset`` run also sweeps the
+fall of ``rst_n`` across a ``clk`` cycle with every port busy. In mode shift ``test_mode`` holds both
 resets inactive.
 
 3 Port budgets
@@ -236,27 +239,29 @@ The pin sides and order are set by ``flow/p2mp_top/floorplan.tcl`` and
 its west or south end. Each ingress group stands under its own slice, in
 slice order from west to east. The positions themselves come from the pin
 placer, so they are taken from the routed DEF. The positions below are
-those of run 15 (commit ea1ca8d), measured from the die origin along the
-edge.
+those of run 50 (commit e69ffb4), measured from the die origin along the
+edge. The pin placer moved them when the top was laid out again for the
+port-flag fix (``runs/port-reset.rst``), so they differ from those of
+release 1.0.
 
 .. table:: Top pins
 
    ======== ===== ================================================ ==================
    Edge     Layer Pins, in order                                   Span (um)
    ======== ===== ================================================ ==================
-   south    M5    ``ing0_valid``, ``ing0_ready``, ``ing0_desc``    36.01 to 48.44
-   south    M5    ``ing1_*`` as ``ing0_*``                         111.61 to 125.39
-   south    M5    ``ing2_*`` as ``ing0_*``                         187.21 to 199.64
-   south    M5    ``ing3_*`` as ``ing0_*``                         262.81 to 276.59
-   north    M5    ``egr_valid``, ``egr_ready``, ``egr_desc``       164.84 to 195.32
-   east     M4    ``fail_map``                                     205.55 to 208.57
-   west     M4    south to north: ``test_mode``,                   188.51 to 200.70
+   south    M5    ``ing0_valid``, ``ing0_ready``, ``ing0_desc``    32.46 to 43.12
+   south    M5    ``ing1_*`` as ``ing0_*``                         109.40 to 118.72
+   south    M5    ``ing2_*`` as ``ing0_*``                         183.66 to 194.32
+   south    M5    ``ing3_*`` as ``ing0_*``                         260.60 to 269.58
+   north    M5    ``egr_valid``, ``egr_ready``, ``egr_desc``       161.10 to 191.00
+   east     M4    ``fail_map``                                     205.60 to 208.62
+   west     M4    south to north: ``test_mode``,                   189.08 to 200.65
                   ``ring_in_valid``,
                   ``ring_out_valid``, ``ring_clk``,
-                  ``ring_in_data``, ``ring_rst_n``, ``rst_n``,
-                  ``ring_out_data``, ``scan_en``, ``clk``
+                  ``ring_in_data``, ``ring_out_data``,
+                  ``ring_rst_n``, ``rst_n``, ``scan_en``, ``clk``
    west     M4    ``scan_in``, not in bit order                    1.02 to 260.32
-   west     M4    ``scan_out``, not in bit order                   126.06 to 221.82
+   west     M4    ``scan_out``, not in bit order                   126.88 to 221.82
    ======== ===== ================================================ ==================
 
 4.2 Partition pins
@@ -266,15 +271,16 @@ The partition pins stand on M3 on the north and south edges and on M4 on
 the east and west edges, four tracks apart, so that the top's wires reach
 every one. Buses are in bit order with bit 0 at the west or south end. The
 sides are listed below, with positions from the LEF abstracts read by run
-15 (commit ea1ca8d).
+50 (commit e69ffb4). The slice's pins moved with its new layout, and the
+walker's are those of release 1.0.
 
 .. table:: Partition pins
 
    =============== ===== ===== ================================================ ==================
    Level           Edge  Layer Pins                                             Span (um)
    =============== ===== ===== ================================================ ==================
-   ``lsp_slice``   south M3    ``in_valid``, ``in_ready``, ``in_desc``          29.96 to 45.95
-   ``lsp_slice``   north M3    ``res_*``, ``cfg_*``, ``err_event``, ``clk``,    17.72 to 44.94
+   ``lsp_slice``   south M3    ``in_valid``, ``in_ready``, ``in_desc``          23.48 to 36.87
+   ``lsp_slice``   north M3    ``res_*``, ``cfg_*``, ``err_event``, ``clk``,    17.72 to 52.71
                                ``rst_n``, ``scan_*``, ``test_mode``
    ``repl_walker`` south M3    ``tree_*``, ``clk``, ``rst_n``                   38.75 to 94.62
    ``repl_walker`` north M3    ``copy_*``                                       82.81 to 129.32
@@ -316,7 +322,7 @@ The 3% static drop of the specification adds up over the levels, so it is
 shared out as 1% inside each partition, measured from its M6 pins, and 2%
 at the top, measured from the bumps to those pins. The figures below are
 static drop at TT (0.70 V) with the power of the top's workload run, from
-runs 13 to 15 at commit ea1ca8d. They are estimates, because the SRAM views
+runs 48 to 50 at commit e69ffb4. They are estimates, because the SRAM views
 are typical only and their power is what their Liberty states.
 
 .. table:: Static drop and power
@@ -324,11 +330,11 @@ are typical only and their power is what their Liberty states.
    =============== ===== ====== ============== ================ ========== ===
    Level           Rail  Limit  Drop           Worst place      Power      Run
    =============== ===== ====== ============== ================ ========== ===
-   ``lsp_slice``   VDD   1%     0.12%, 0.86 mV clock buffer     22.19 mW   13
-   ``lsp_slice``   VSS   1%     0.11%, 0.78 mV context bank 1
-   ``repl_walker`` VDD   1%     0.31%, 2.17 mV clock buffer     36.69 mW   14
+   ``lsp_slice``   VDD   1%     0.14%, 1.01 mV clock buffer     22.21 mW   48
+   ``lsp_slice``   VSS   1%     0.18%, 1.26 mV clock buffer
+   ``repl_walker`` VDD   1%     0.31%, 2.17 mV clock buffer     36.69 mW   49
    ``repl_walker`` VSS   1%     0.27%, 1.92 mV clock buffer
-   ``p2mp_top``    VDD   2%     1.86%, 13.0 mV ``u_walker``     126.69 mW  15
+   ``p2mp_top``    VDD   2%     1.86%, 13.0 mV ``u_walker``     126.62 mW  50
    ``p2mp_top``    VSS   2%     1.59%, 11.1 mV ``u_walker``
    =============== ===== ====== ============== ================ ========== ===
 
@@ -362,13 +368,13 @@ listed below.
    ``unprotected_drop``                                              drop, sticky, write 1 to clear
    =============================== ================================= ==================================
 
-The base revision is the frozen design: RTL frozen at commit 740a135 and
-outlines at commit ea1ca8d. ``make signoff`` rebuilds every level from a
-clean checkout to GDS and runs the sign-off command on each level,
-partitions first, and then the project's own checks. On a fresh clone of
-commit b96b15b it gave final DEFs identical byte for byte to those of runs
-13 to 15 and SIGNOFF PASS at every level (``runs/outline-freeze.rst``,
-section 5).
+The base revision is the frozen design: RTL frozen at commit 740a135, with
+the port-flag fix of commit f357e58 to the slice and the top, and outlines
+at commit ea1ca8d. ``make signoff`` rebuilds every level from a clean
+checkout to GDS and runs the sign-off command on each level, partitions
+first, and then the project's own checks. At commit e69ffb4 it gave SIGNOFF
+PASS at every level of the base revision (runs 48 to 50,
+``runs/port-reset.rst``).
 
 The ECO revision is built as ``repl_walker_eco`` and ``p2mp_top_eco``. It
 starts from the base walker's routed database and applies a scripted
@@ -460,8 +466,8 @@ it are added back. On the north and south edges the cover stops at the
 layer's minimum spacing beside each pin, so that a wire from outside can
 land on it. The pins on the east and west edges keep the full cover.
 
-The clock figures of the models read by run 15 (commit ea1ca8d) are listed
-below, at zero input slew on ``clk``.
+The clock figures of the models read by run 50 (commit e69ffb4) are listed
+below, at zero input slew on ``clk`` and for a rising clock.
 
 .. table:: Clock figures of the timing models (ps)
 
@@ -469,9 +475,9 @@ below, at zero input slew on ``clk``.
    Level           Corner Clock insertion,       Minimum period
                           min / max
    =============== ====== ====================== ===============
-   ``lsp_slice``   SS     123.1 / 157.3          960.6
-   ``lsp_slice``   TT     95.5 / 119.7           768.8
-   ``lsp_slice``   FF     78.4 / 98.8            668.7
+   ``lsp_slice``   SS     136.7 / 157.5          950.7
+   ``lsp_slice``   TT     102.5 / 119.9          761.0
+   ``lsp_slice``   FF     83.2 / 99.2            659.0
    ``repl_walker`` SS     128.3 / 157.7          1,038.4
    ``repl_walker`` TT     95.8 / 116.0           839.0
    ``repl_walker`` FF     77.2 / 94.2            737.5
@@ -483,7 +489,7 @@ SS, TT and FF are identical. Corners differ in their cells only.
 8 What sign-off did not cover
 =============================
 
-Every level ends in SIGNOFF PASS (runs 13 to 15, commit ea1ca8d). The
+Every level ends in SIGNOFF PASS (runs 48 to 50, commit e69ffb4). The
 checks below were run with less than full reach, or not at all. Each is
 stated as the sign-off reports or the project's scripts give it.
 
@@ -497,7 +503,7 @@ stated as the sign-off reports or the project's scripts give it.
      - The deck ran on sampled windows: 36 of 144 in the slice, 36 of 126
        in the walker and 168 of 837 at the top. The rest of each die was
        not checked. Markers in rules that stock blocks break too are not
-       judged (14,594 in the slice, 13,275 in the walker, 99,706 at the
+       judged (14,388 in the slice, 13,275 in the walker, 100,899 at the
        top).
    * - LVS
      - The kit has no LVS deck. The metal and vias of the GDS were traced
@@ -533,4 +539,6 @@ stated as the sign-off reports or the project's scripts give it.
      - Two walker mutants cannot be seen at the top's ports. The walker's
        own bench catches both, but a release run does not count that bench,
        so the walker's release figures are 29 of 30 and 19 of 20
-       (``tb/README.rst``, section 7).
+       (``tb/README.rst``, section 7). The same holds for the slice bench,
+       the only test that sees the slice's own ``in_ready`` at the start of
+       a reset.

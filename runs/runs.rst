@@ -69,6 +69,11 @@ stage does not give.
    45   p2mp_top     b476dfd   release (8)   +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
    46   walker ECO   b476dfd   release (8)   +56.4      0     +7.6   0        0      921     post-release.rst
    47   top ECO      b476dfd   release (8)   +163.4     0     +9.9   0 (4)    0      2,054   post-release.rst
+   48   lsp_slice    e69ffb4   release (9)   +226.2     0     +4.2   0 (10)   0      1,404   port-reset.rst
+   49   repl_walker  e69ffb4   release (9)   +148.2     0     +7.0   0 (4)    0      918     port-reset.rst
+   50   p2mp_top     e69ffb4   release (9)   +157.2     0     +8.3   0 (10)   0      2,022   port-reset.rst
+   51   walker ECO   e69ffb4   release (9)   +56.4      0     +7.6   0        0      921     port-reset.rst
+   52   top ECO      e69ffb4   release (9)   +157.2     0     +8.3   0 (10)   0      2,022   port-reset.rst
    ==== ============ ========= ============= ========== ===== ====== ======== ====== ======= ==========================
 
 (1) No real overflow, but 15,948 tracks over the adjusted capacity on 10,285
@@ -101,6 +106,14 @@ frozen item alone.
 b476dfd whose build folder began empty, after make had built both
 revisions from committed files (``post-release.rst``, section 13). Run 47
 is SIGNOFF FAIL on its frozen item alone.
+
+(9) One ``make THREADS=8 RELEASE=--release signoff`` on the layout that
+the flow made from the RTL fix of the port flags at the start of a core
+reset (``port-reset.rst``). Run 52 is SIGNOFF FAIL on its frozen item
+alone.
+
+(10) No gcell edge without free tracks; 12 tracks (slice) and 16,627
+tracks (top) over the adjusted capacity.
 
 Flat timing across the hierarchy at ea1ca8d is in ``flat-timing.rst``, and
 that of both revisions at 45044f1 in ``release-1.0.rst`` and at 34c61cc in

@@ -17,23 +17,22 @@ macros.
 ## Targets and results
 
 The table gives each target of the requirements against the measured
-result of both revisions, from the release runs of commit 45044f1 (runs 18
-to 22, see `runs/runs.rst` and `runs/release-1.0.rst`). The release runs
-at 6a5d250 (runs 38 to 42) and at b476dfd from a fresh clone (runs 43 to
-47, `runs/post-release.rst`, section 13) gave the same figures. The base and ECO
-revisions share the slice.
+result of both revisions, from the release runs of commit e69ffb4 (runs 48
+to 52, see `runs/runs.rst` and `runs/port-reset.rst`), made after the fix of
+the port flags at the start of a core reset (below). The walker's figures
+equal those of release 1.0. The base and ECO revisions share the slice.
 
 | Item | Target | Base revision | ECO revision |
 |---|---|---|---|
 | Clock | 850 MHz (1.176 ns) | met at every level, routed and flat | met at every level, routed and flat |
-| Cells, whole engine | about 107,000 (estimate) | 29,680 synthesized (4,861 a slice, 4,179 walker, 6,057 top), 50,878 as placed with buffers and tree cells, 61,740 with taps | walker 4,202 synthesized, 107 cells added and 79 removed in the layout |
+| Cells, whole engine | about 107,000 (estimate) | 29,626 synthesized (4,895 a slice, 4,179 walker, 5,867 top), 51,516 as placed with buffers and tree cells, 62,378 with taps | walker 4,202 synthesized, 107 cells added and 79 removed in the layout |
 | `INGRESS_DEPTH` | 8 to 24, nearest 107,000 cells | 24 (run 6, 37ef61a) | 24 |
 | Placed setup, SS | -59 ps or better | walker +124, slice +219, top +122 ps (runs 2 to 4, 98fd20c) | not placed again: the ECO is made on the routed walker |
-| Routed setup, SS | met | slice +216.7, walker +148.2, top +163.4 ps | walker +56.4, top +163.4 ps |
-| Routed hold, FF | met | slice +2.9, walker +7.0, top +9.9 ps | walker +7.6, top +9.9 ps |
-| Flat timing, both modes | met | setup +148.2 ps (SS), hold +2.9 ps (FF) | setup +56.4 ps (SS), hold +2.9 ps (FF) |
-| Partition utilization | 56% | slice 55.7%, walker 55.9% | walker 56.0% |
-| IR drop | 1% a partition, 2% top | slice 0.12%, walker 0.31%, top 1.86% (estimates: typical SRAM views) | walker 0.31%, top 1.86% |
+| Routed setup, SS | met | slice +226.2, walker +148.2, top +157.2 ps | walker +56.4, top +157.2 ps |
+| Routed hold, FF | met | slice +4.2, walker +7.0, top +8.3 ps | walker +7.6, top +8.3 ps |
+| Flat timing, both modes | met | setup +148.2 ps (SS), hold +5.6 ps (FF) | setup +56.4 ps (SS), hold +5.6 ps (FF) |
+| Partition utilization | 56% | slice 55.9%, walker 55.9% | walker 56.0% |
+| IR drop | 1% a partition, 2% top | slice 0.18%, walker 0.31%, top 1.86% (estimates: typical SRAM views) | walker 0.31%, top 1.86% |
 | First-copy latency | at most 11 cycles | 8 cycles | 8 cycles on trees whose first branch is sent, 8 + k after k leading drops |
 | Walk reads, slice lookups | 1 per cycle | 1.0 and 1.0 | 1.0 and 1.0, dropped reads counted |
 | Instances added or moved by the ECO | 200 at most | n/a | 107 added, 0 moved |
@@ -45,9 +44,10 @@ the planned size is about 30,000 synthesized and 51,000 placed cells
 
 ## RTL freeze
 
-The RTL is frozen at commit 740a135, its last change; the first full pass
-called for no further RTL change. After the freeze an RTL change needs a
-reason from a report, a review or a failing test, named in its commit. The
+The RTL is frozen at commit 740a135; the first full pass called for no
+further RTL change. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, named in its commit. Commit f357e58 is
+the one such change, to the slice and the top (below). The
 outlines are fixed with the freeze, each partition sized for 56%
 utilization from its routed cell and tap areas (derivation in
 `doc/plan.rst`, section 10.1.1):
@@ -163,53 +163,67 @@ SIGNOFF PASS with the figures of release 1.0 and of runs 38 to 42,
 with its bad input failing. The views of that clone equal those of the
 rebuild at 6a5d250 in all 32 files per revision, write dates aside.
 
+## Port flags at the start of a core reset
+
+After release 1.0 a failing test showed that the ports did not close at
+the start of a core reset: every `ingN_ready` stayed 1 for three `clk`
+edges after `rst_n` fell and `egr_valid` for two, so descriptors taken in
+those edges were lost, against Eukelade-P2MP replication engine ports,
+section 7.3. Commit f357e58 changes the RTL of the slice and the top: the
+top gates the five port flags with its reset register, and the slice
+clears `in_ready` from its `rst_n` input ahead of its own reset register.
+The `core_reset` run of the top-level bench now sweeps the fall of `rst_n`
+over the cycle with every port busy, and the slice bench resets the slice
+alone (`make reset-ports`, with `make reset-ports-bad` failing on a copy
+without the fix). The flow laid out the slice and the top again within the
+frozen outlines, and its pin placer moved their pins
+(`doc/integration.rst`, section 4); the walker and its ECO are unchanged,
+and no layout ECO was needed, so none stays in the tree. One `make THREADS=8
+RELEASE=--release signoff` at e69ffb4 signed off every level again (runs
+48 to 52, `runs/port-reset.rst`). Release 1.0 stays commit 45044f1.
+
 ## Closed and open
 
-Closed, each with SIGNOFF PASS in its latest whole run, which is a
-release run of one `make RELEASE=--release signoff` in a fresh clone of
-b476dfd: `lsp_slice` (run 43), `repl_walker` (run 44), `p2mp_top` (run
-45) and `repl_walker_eco` (run 46), each also SIGNOFF PASS in the release
-runs 18, 19, 20 and 21 at 45044f1, 32, 34, 36 and 35 after it, and 38 to
-41 at 6a5d250. Flat timing, clock arrival, the scan shift
-simulation, the four-state reset check, the layout-target check, the
-top's unchanged-DEF check and the two walker-bench checks pass on both
-revisions, each with its bad input failing (the same calls at b476dfd
-and 6a5d250, and runs 23 to 27 at 34c61cc). The six findings of the ECO review (E1 to E6) and every finding of the design
-review have covering runs (`doc/design_review.rst`).
+Closed, each with SIGNOFF PASS in the release call at e69ffb4 (one `make
+THREADS=8 RELEASE=--release signoff`, `runs/port-reset.rst`): `lsp_slice`
+(run 48), `repl_walker` (run 49), `p2mp_top` (run 50) and
+`repl_walker_eco` (run 51). In the same call, flat timing, clock arrival,
+the scan shift simulation, the four-state reset check, the port tests at a
+core reset, the layout-target check, the top's unchanged-DEF check and the
+two walker-bench checks pass on both revisions, each with its bad input
+failing. Every port closes at the first `clk` edge of a core reset, at the
+top and at the slice's own port. The six findings of the ECO review (E1 to
+E6) and every finding of the design review have covering runs
+(`doc/design_review.rst`).
 
 Open:
 
 - `p2mp_top_eco` is not signed off. Its frozen check refuses a start equal
   to the final layout, and the ECO leaves the top's DEF as the base's: 0 of
-  1 items in runs 17, 22, 27, 37, 42 and 47 (45044f1, 34c61cc, ef91b85,
-  6a5d250, b476dfd), SIGNOFF OPEN in run 27 and SIGNOFF FAIL in the
-  release runs 22, 37, 42 and 47. The item is in `signoff/pending` with a
-  reason that starts with 'tool:'; `make eco-top-unchanged` stands in.
-  Every other check of that level passed in runs 27, 37, 42 and 47.
-- One mutant of the ECO walker survives in runs 26, 29, 31, 35, 41 and 46 and
-  in the function checks at 313812d and 7fc673d (the
-  lost reset of `list_count`, `walk_loop.sv:255`): 19 of 20 control
-  mutants caught with the walker bench, above the bar of 14. Its base twin
-  (`walk_loop.sv:248`), proved equivalent in run 30, survived in run 34
-  and in the function checks at ef91b85 and fd3a360, and was set aside in
-  run 39 and in the function check at 313812d, and survived again in the
-  function check at 7fc673d and in run 44. Every hit clears the counter
-  before it is used, so no output shows the reset value; signoff's proof
-  of that does not always settle (in runs 44 and 46 its logs end at the
-  proof's bound of eight time frames without a verdict; `tb/README.rst`,
-  sections 7 and 10).
-- Hold at FF is thin in the slice (+2.9 ps in runs 18, 23, 32, 38 and 43,
-  at 45044f1, 34c61cc, 66865b1, 6a5d250 and b476dfd), and the flat timing of both revisions
-  has the same worst hold path.
+  1 items in runs 17, 22, 27, 37, 42, 47 and 52 (45044f1, 34c61cc,
+  ef91b85, 6a5d250, b476dfd, e69ffb4), SIGNOFF OPEN in run 27 and SIGNOFF
+  FAIL in the release runs. The item is in `signoff/pending` with a reason
+  that starts with 'tool:'; `make eco-top-unchanged` stands in. Every other
+  check of that level passed in run 52.
+- The lost reset of `list_count` (`walk_loop.sv:248`, ECO `:255`) is not
+  caught by any test: every hit loads the counter before a list node uses
+  it, and signoff's proof of that does not always settle. In run 49 it was
+  set aside, and in run 51 it survived (`tb/README.rst`, sections 7
+  and 10).
+- Hold at FF is thin in the slice (+4.2 ps in run 48), and the flat timing
+  of both revisions has its worst hold path there (+5.6 ps).
+- The pin placer moved the pins of the top and of the slice when they were
+  laid out again, so an integrator of release 1.0 must take the new
+  positions (`doc/integration.rst`, section 4).
 - Power and IR drop rest on typical-only SRAM views; DRC covers sampled
   windows, LVS traces metal to pins without devices, and the kit has no
   antenna rules (`doc/integration.rst`).
-- Mutants caught only by the walker bench do not count at a release; the
-  top-level bench cannot decide at the top's ports whether a drop or a
-  STATUS clear in the same cycle wins; the walker bench pushes runs of two
-  to seven trees, and runs of eight with a miss, into the table clear from
-  four of its cycles alone (the first, the 40th, the middle and, ending
-  there, the last; `tb/README.rst`, section 6).
+- Mutants caught only by the walker bench or the slice bench do not count
+  at a release; the top-level bench cannot decide at the top's ports
+  whether a drop or a STATUS clear in the same cycle wins; the walker bench
+  pushes runs of two to seven trees, and runs of eight with a miss, into
+  the table clear from four of its cycles alone; `reset_ports` holds
+  `rst_n` low for 20 ns only (`tb/README.rst`, section 6).
 
 ## ECO revision
 
@@ -230,10 +244,8 @@ them from the placed (`LEVEL_placed.png`) or routed (`LEVEL.png`) DEF of
 each level with the targets in the command table below. The ECO top has no
 picture of its own, since its DEF equals the base top's byte for byte
 (`make eco-top-unchanged`), so `p2mp_top.png` shows both revisions of the
-top. Redrawn from a build of commit bb19c27 (every stage's content stamp
-up to date), the routed pictures equal the committed ones byte for byte;
-the placed pictures were renewed from that build, since the committed ones
-still showed the outlines from before the RTL freeze.
+top. The pictures of the slice and the top were drawn from the layout
+that runs 48 to 52 judge; those of the walker redraw byte for byte.
 
 ## Repository
 
@@ -246,7 +258,7 @@ still showed the outlines from before the RTL freeze.
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts |
 | `eco/` | the ECO revision: RTL patch, layout ECO on the routed walker, the ECO top and its own checks |
 | `tools/` | the tools of the flow, their versions and command lines (see `tools/README.rst`) |
-| `tests/` | scan shift simulation, four-state reset check, the walker bench's `clear_hit` check, and their bad inputs in `tests/cases/` |
+| `tests/` | scan shift simulation, four-state reset check, the port tests at a core reset, the walker bench's `clear_hit` check, and their bad inputs in `tests/cases/` |
 | `timing/` | flat timing and clock arrival across the hierarchy |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
 | `designs/` | design descriptions of every level for sign-off |
@@ -265,6 +277,7 @@ in `tools/` only. `build/` holds every result and is never committed.
 | `make test` | the test command: what CI runs (`.ci/run`) |
 | `make synth` | synthesized netlists of every level, with cell counts |
 | `make place` | every level through placement |
+| `make reset-ports` | the top-level bench's `reset_ports` run and the slice bench on the RTL (`make reset-ports-bad` on a copy without the fix, which must fail) |
 | `make check-layout` | the layout-target check of every placed level (`make signoff` runs it with its bad input, `make test` on the walker alone) |
 | `make pictures` | the routed layout pictures of the base levels in `doc/images/` (`make flow-pictures` for the placed ones, `make repl_walker_eco-final-picture` for the ECO walker) |
 | `make signoff` | both revisions from a clean checkout to GDS, then `signoff run` of every level and the own checks (`RELEASE=--release` for the release bars, `RECORD=--record` to renew `runs/signoff.csv`) |
@@ -275,7 +288,8 @@ in `tools/` only. `build/` holds every result and is never committed.
 every level of both revisions, the walker's flow through placement with an equivalence proof
 of its placed netlist against the RTL, `signoff run --early` at every level,
 the layout-target check and its bad-input run, the scan shift simulation,
-the four-state reset check on both revisions, the walker bench's test of a hit pushed into
+the four-state reset check on both revisions, the port tests at a core
+reset and their bad input (`make reset-ports`, `make reset-ports-bad`), the walker bench's test of a hit pushed into
 the table clear on the walker RTL (`make walker-clear-hit`) and on a copy whose clear stops one
 row short (`make walker-clear-hit-bad`, which must fail), the walker bench's test of a STATUS clear
 lined up with a drop on the ECO RTL (`make eco-drop-clear`) and on a copy in which the clear
