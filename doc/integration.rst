@@ -158,8 +158,8 @@ at the next falling edge of ``ring_clk``. That is the only power-up order
 that it runs. Its ``core_reset`` and ``ring_reset`` runs reset each domain
 alone in mid-traffic and access the engine in the first cycle after each
 reset, and pass in runs 48 to 52. The ``core_reset`` run also sweeps the
-fall of ``rst_n`` across a ``clk`` cycle with every port busy. In mode shift ``test_mode`` holds both
-resets inactive.
+fall of ``rst_n`` across a ``clk`` cycle with every port busy. In mode
+shift ``test_mode`` holds both resets inactive.
 
 3 Port budgets
 ==============

@@ -28,7 +28,7 @@ listed below with the cell estimate of the plan, the synthesized count at the
 RTL freeze and the count as placed in the final layout (buffers, hold and
 clock-tree cells included, taps and fill left out, taps given beside). The
 counts are those of the layout that the release runs 48 to 52 judge (commit
-fc9fc04).
+e69ffb4).
 
 .. table:: Levels
 
@@ -152,8 +152,9 @@ top's reset register is low from the first edge after ``rst_n`` falls to
 edge 18 after it rises, which is 17 cycles after a pulse shorter than one
 cycle. The slice loads its ``in_ready`` register with the end of the clear
 one row ahead, so the register adds no edge. The ``core_reset`` run of the
-testbench checks the count of 275 after each of its 83 core resets (a 60 ns
-reset, a 0.3 ns pulse and 81 pulses of 2 ns).
+testbench checks the count of 275 after each of its 131 core resets (a 60 ns
+reset, a 0.3 ns pulse, 81 pulses of 2 ns and 48 resets of 20 ns with every
+port busy).
 
 2.3 A reset of one domain alone
 -------------------------------
