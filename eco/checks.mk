@@ -92,13 +92,13 @@ eco_drop_run = $(call walker_tb_run,$(1),$(call eco_drop_files,$(2)),+test=drop_
 
 eco-drop-clear: $(ECO_RTL_TARGET)
 	$(call eco_drop_run,$(ECO_DROP_BUILD),$(ECO_RTL))
-	@$(call walker_tb_passed,$(ECO_DROP_BUILD)) \
+	@$(call bench_passed,$(ECO_DROP_BUILD)) \
 	  || { echo "eco-drop-clear: FAILED, see $(ECO_DROP_BUILD)/sim.log"; exit 1; }
 	@echo "eco-drop-clear: a drop wins over a clearing write in its cycle"
 
 eco-drop-clear-bad: $(ECO_RTL_TARGET)
-	$(call walker_tb_patched,$@,$(ECO_RTL),$(ECO_DROP_BUILD)/bad,$(ECO_DROP_BAD))
+	$(call rtl_copy_patched,$@,$(ECO_RTL),$(ECO_DROP_BUILD)/bad,$(ECO_DROP_BAD))
 	$(call eco_drop_run,$(ECO_DROP_BUILD)/bad,$(ECO_DROP_BUILD)/bad/rtl)
-	$(call walker_tb_must_fail,$@,$(ECO_DROP_BUILD)/bad,$(ECO_DROP_FAILURE),a clear that wins over the drop)
+	$(call bench_must_fail,$@,$(ECO_DROP_BUILD)/bad,$(ECO_DROP_FAILURE),a clear that wins over the drop)
 
 eco-own-checks: eco-check-layout eco-scan-shift eco-reset-check eco-drop-clear eco-drop-clear-bad eco-top-unchanged eco-top-unchanged-bad

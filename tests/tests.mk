@@ -207,12 +207,12 @@ endef
 walker_tb_run = $(call bench_run,$(1),walker_tb,$(2),$(3),$(4))
 
 # A run passes when the simulator ends well and the last line is BENCH PASS.
-walker_tb_passed = [ "$$(cat $(1)/status)" = 0 ] && [ "$$(tail -n 1 $(1)/sim.log)" = "BENCH PASS" ] && \
-                   ! grep -q "BENCH FAIL" $(1)/sim.log
+bench_passed = [ "$$(cat $(1)/status)" = 0 ] && [ "$$(tail -n 1 $(1)/sim.log)" = "BENCH PASS" ] && \
+               ! grep -q "BENCH FAIL" $(1)/sim.log
 
-# $(call walker_tb_patched,TARGET,SRC,DIR,PATCH): DIR/rtl, a copy of the RTL
+# $(call rtl_copy_patched,TARGET,SRC,DIR,PATCH): DIR/rtl, a copy of the RTL
 # folder SRC with the bad-input PATCH applied
-define walker_tb_patched
+define rtl_copy_patched
 	@test -f $(4) || { echo "$(4) is missing"; exit 1; }
 	@rm -rf $(3)
 	@mkdir -p $(3)
@@ -221,10 +221,10 @@ define walker_tb_patched
 	  || { echo "$(1): $(4) does not apply to $(2)"; exit 1; }
 endef
 
-# $(call walker_tb_must_fail,TARGET,DIR,FAILURE,WHAT): the run in DIR failed,
+# $(call bench_must_fail,TARGET,DIR,FAILURE,WHAT): the run in DIR failed,
 # and its first failure is FAILURE (a pattern); WHAT names the bad input
-define walker_tb_must_fail
-	@if $(call walker_tb_passed,$(2)); then \
+define bench_must_fail
+	@if $(call bench_passed,$(2)); then \
 	  echo "$(1): the test passed $(4)"; exit 1; \
 	fi
 	@grep -q "^BENCH FAIL .*$(3)" $(2)/sim.log \
@@ -239,14 +239,14 @@ clear_hit_run = $(call walker_tb_run,$(1),$(2) $(WALKER_TB_FILES),+test=clear_hi
 
 walker-clear-hit:
 	$(call clear_hit_run,$(CLEAR_HIT_BUILD),$(RTL_repl_walker))
-	@$(call walker_tb_passed,$(CLEAR_HIT_BUILD)) \
+	@$(call bench_passed,$(CLEAR_HIT_BUILD)) \
 	  || { echo "walker-clear-hit: FAILED, see $(CLEAR_HIT_BUILD)/sim.log"; exit 1; }
 	@echo "walker-clear-hit: a hit pushed into the table clear walks the cleared table"
 
 walker-clear-hit-bad:
-	$(call walker_tb_patched,$@,rtl,$(CLEAR_HIT_BUILD)/bad,$(CLEAR_HIT_BAD))
+	$(call rtl_copy_patched,$@,rtl,$(CLEAR_HIT_BUILD)/bad,$(CLEAR_HIT_BAD))
 	$(call clear_hit_run,$(CLEAR_HIT_BUILD)/bad,$(addprefix $(CLEAR_HIT_BUILD)/bad/,$(RTL_repl_walker)))
-	$(call walker_tb_must_fail,$@,$(CLEAR_HIT_BUILD)/bad,$(CLEAR_HIT_FAILURE),a clear that stops one row short)
+	$(call bench_must_fail,$@,$(CLEAR_HIT_BUILD)/bad,$(CLEAR_HIT_FAILURE),a clear that stops one row short)
 
 # ============================================================================
 # Ports at the start of a core reset
@@ -279,17 +279,17 @@ endef
 
 reset-ports:
 	$(call reset_ports_runs,$(RESET_PORTS_BUILD),)
-	@$(call walker_tb_passed,$(RESET_PORTS_BUILD)/top) \
+	@$(call bench_passed,$(RESET_PORTS_BUILD)/top) \
 	  || { echo "reset-ports: reset_ports FAILED, see $(RESET_PORTS_BUILD)/top/sim.log"; exit 1; }
-	@$(call walker_tb_passed,$(RESET_PORTS_BUILD)/slice) \
+	@$(call bench_passed,$(RESET_PORTS_BUILD)/slice) \
 	  || { echo "reset-ports: slice bench FAILED, see $(RESET_PORTS_BUILD)/slice/sim.log"; exit 1; }
 	@echo "reset-ports: every port closes after the first edge of a core reset and opens at its edge"
 
 reset-ports-bad:
-	$(call walker_tb_patched,$@,rtl,$(RESET_PORTS_BUILD)/bad,$(RESET_PORTS_BAD))
+	$(call rtl_copy_patched,$@,rtl,$(RESET_PORTS_BUILD)/bad,$(RESET_PORTS_BAD))
 	$(call reset_ports_runs,$(RESET_PORTS_BUILD)/bad,$(RESET_PORTS_BUILD)/bad/)
-	$(call walker_tb_must_fail,$@,$(RESET_PORTS_BUILD)/bad/top,$(RESET_PORTS_TOP_FAILURE),a late ready flag at the top)
-	$(call walker_tb_must_fail,$@,$(RESET_PORTS_BUILD)/bad/slice,$(RESET_PORTS_SLICE_FAILURE),a late in_ready at the slice)
+	$(call bench_must_fail,$@,$(RESET_PORTS_BUILD)/bad/top,$(RESET_PORTS_TOP_FAILURE),a late ready flag at the top)
+	$(call bench_must_fail,$@,$(RESET_PORTS_BUILD)/bad/slice,$(RESET_PORTS_SLICE_FAILURE),a late in_ready at the slice)
 
 # ============================================================================
 # Group
