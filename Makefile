@@ -194,7 +194,8 @@ run_all = status=0; $(foreach step,$(1),$(MAKE) $(subst +, ,$(step)) || status=1
 
 signoff-base:
 	@$(call run_all,signoff-lsp_slice signoff-repl_walker signoff-p2mp_top \
-	  SCAN_STAGE=6_final+scan-shift+scan-shift-bad reset-check+reset-check-bad reset-ports+reset-ports-bad walker-clear-hit+walker-clear-hit-bad \
+	  SCAN_STAGE=6_final+scan-shift+scan-shift-bad reset-check+reset-check-bad reset-ports+reset-ports-bad cfg-reset+cfg-reset-bad \
+	  walker-clear-hit+walker-clear-hit-bad \
 	  flat-timing+clock-skew+flat-timing-bad+clock-skew-bad check-layout+check-layout-bad)
 
 signoff-eco:

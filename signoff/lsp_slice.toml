@@ -20,11 +20,11 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 # The slice's rst_n is a synchronous input, and the ingress port's behavior
 # in reset is seen only at the slice's own ports, which the top-level bench
-# may not reach.
+# may not reach. cfg_reset does the same for the configuration port.
 [[extra_bench]]
 top       = "slice_tb"
 files     = ["model/p2mp_model_pkg.sv", "tb/p2mp_tb_pkg.sv", "tb/slice_tb.sv"]
-plusargs  = ["+test=reset"]
+plusargs  = ["+test=reset", "+test=cfg_reset"]
 timescale = "1ns/1ps"
 
 # --------------------------------------------------------------------------

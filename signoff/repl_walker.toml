@@ -20,11 +20,12 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 # Write-response data and the table clear are seen only at the walker's own
 # ports, which the top-level bench may not reach: ports pushes a miss into
-# the clear, clear_hit a hit, which must walk the cleared table.
+# the clear, clear_hit a hit, which must walk the cleared table. cfg_reset
+# sends configuration requests into the start of each reset.
 [[extra_bench]]
 top       = "walker_tb"
 files     = ["model/p2mp_model_pkg.sv", "tb/p2mp_tb_pkg.sv", "tb/walker_checks.sv", "tb/walker_tb.sv"]
-plusargs  = ["+test=ports", "+test=clear_hit"]
+plusargs  = ["+test=ports", "+test=clear_hit", "+test=cfg_reset"]
 timescale = "1ns/1ps"
 
 # --------------------------------------------------------------------------

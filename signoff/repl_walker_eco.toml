@@ -17,10 +17,12 @@ model = ["tb/models/fakeram_256x64.sv"]
 # The walker's own bench: the base rules seen only at its ports (a miss and
 # a hit pushed into the table clear), and a STATUS clear lined up with a
 # drop, whose outcome the top's ring crossing hides from the top's bench.
+# cfg_reset sends configuration requests into the start of each reset.
 [[extra_bench]]
 top       = "walker_tb"
 files     = ["model/p2mp_model_pkg.sv", "tb/p2mp_tb_pkg.sv", "tb/walker_checks.sv", "tb/walker_tb.sv"]
-plusargs  = ["+test=ports", "+test=drop_clear +revision=eco", "+test=clear_hit +revision=eco"]
+plusargs  = ["+test=ports", "+test=drop_clear +revision=eco", "+test=clear_hit +revision=eco",
+             "+test=cfg_reset +revision=eco"]
 timescale = "1ns/1ps"
 
 # --------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 // ============================================================================
 // slice_tb.sv
-// Slice bench for its ingress port in reset
+// Slice bench for its ports in reset
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -14,6 +14,11 @@ module slice_tb;
   // Edge that raises in_ready, counted from the first edge that samples
   // rst_n high: the slice's reset register and the 256-row table clear
   localparam int RELEASE_EDGE = 257;
+
+  // Edge that lowers cfg_busy, counted as above: cfg_busy is the reset
+  // register (1) ORed with the clear flag, which that register sets for the
+  // 256 rows of the clear, so the port opens with the ingress port.
+  localparam int BUSY_RELEASE_EDGE = 257;
 
   // ==========================================================================
   // Clock, reset and ports
@@ -30,6 +35,10 @@ module slice_tb;
   logic         res_valid;
   logic         res_credit;
   logic [59:0]  res_data;
+  logic         cfg_req_valid;
+  logic         cfg_req_write;
+  logic [13:0]  cfg_req_addr;
+  logic [31:0]  cfg_req_data;
   logic         cfg_rsp_valid;
   logic [31:0]  cfg_rsp_data;
   logic         cfg_busy;
@@ -45,10 +54,10 @@ module slice_tb;
     .res_valid     (res_valid),
     .res_credit    (res_credit),
     .res_data      (res_data),
-    .cfg_req_valid (1'b0),
-    .cfg_req_write (1'b0),
-    .cfg_req_addr  (14'h0),
-    .cfg_req_data  (32'h0),
+    .cfg_req_valid (cfg_req_valid),
+    .cfg_req_write (cfg_req_write),
+    .cfg_req_addr  (cfg_req_addr),
+    .cfg_req_data  (cfg_req_data),
     .cfg_rsp_valid (cfg_rsp_valid),
     .cfg_rsp_data  (cfg_rsp_data),
     .cfg_busy      (cfg_busy),
@@ -171,6 +180,146 @@ module slice_tb;
   endtask
 
   // ==========================================================================
+  // Configuration master
+  // ==========================================================================
+
+  // Cycles to an answer, and edges of traffic after the clear
+  localparam int CFG_ANSWER_LIMIT = 8;
+  localparam int CFG_TAIL         = 24;
+
+  // Requests that the master takes in turn: a read of PARITY_ERRORS, a
+  // write of beat 3 and a read of beat 0 of one table word, all with data 0,
+  // so every answer of the test carries data 0.
+  localparam int        CFG_KINDS               = 3;
+  localparam bit [13:0] CFG_ADDRESS [CFG_KINDS] = '{14'h0000, {1'b1, 2'd3, 1'b0, 2'd2, 8'h5A},
+                                                    {1'b1, 2'd0, 1'b0, 2'd2, 8'h5A}};
+  localparam bit        CFG_WRITE   [CFG_KINDS] = '{1'b0, 1'b1, 1'b0};
+  localparam string     CFG_NAME    [CFG_KINDS] = '{"register read", "table write of beat 3",
+                                                    "table read of beat 0"};
+
+  bit cfg_pending;
+  int cfg_request_edge;
+  int cfg_answered_edge;
+  int cfg_kind;
+  int cfg_sent;
+  int cfg_answered;
+  int cfg_dropped;
+
+  initial begin
+    cfg_req_valid     = 1'b0;
+    cfg_req_write     = 1'b0;
+    cfg_req_addr      = '0;
+    cfg_req_data      = '0;
+    cfg_pending       = 1'b0;
+    cfg_answered_edge = -1;
+    cfg_kind          = 0;
+    cfg_sent          = 0;
+    cfg_answered      = 0;
+    cfg_dropped       = 0;
+  end
+
+  // One falling edge of the master after edge K: the answer to the pending
+  // request, then a new request for edge K + 1 if SEND is set and cfg_busy
+  // is 0. When edge K is the first of a reset (FIRST_LOW), a request that it
+  // sampled is dropped by the reset and must get no answer.
+  task automatic cfg_step(int k, bit first_low, bit send, string where);
+    if (cfg_rsp_valid === 1'b1) begin
+      if (cfg_pending && k > cfg_request_edge) begin
+        cfg_pending       = 1'b0;
+        cfg_answered_edge = cfg_request_edge;
+        cfg_answered++;
+      end else begin
+        fail($sformatf("cfg_rsp_valid after edge %0d without a request (%s)", k, where));
+      end
+    end else begin
+      check(cfg_rsp_valid === 1'b0, $sformatf("cfg_rsp_valid unknown after edge %0d (%s)", k, where));
+    end
+    check(cfg_rsp_data === 32'h0, $sformatf("cfg_rsp_data %08h after edge %0d, expected 0 (%s)", cfg_rsp_data, k,
+                                            where));
+
+    if (cfg_pending && first_low && cfg_request_edge == k) begin
+      cfg_pending = 1'b0;
+      cfg_dropped++;
+    end
+    if (cfg_pending && k - cfg_request_edge >= CFG_ANSWER_LIMIT) begin
+      fail($sformatf("no cfg_rsp_valid within %0d cycles of the request at edge %0d (%s)", CFG_ANSWER_LIMIT,
+                     cfg_request_edge, where));
+      cfg_pending = 1'b0;
+    end
+
+    // Next request
+    cfg_req_valid = 1'b0;
+    cfg_req_write = 1'b0;
+    cfg_req_addr  = '0;
+    if (send && !cfg_pending && cfg_busy === 1'b0) begin
+      cfg_req_valid    = 1'b1;
+      cfg_req_write    = CFG_WRITE[cfg_kind];
+      cfg_req_addr     = CFG_ADDRESS[cfg_kind];
+      cfg_pending      = 1'b1;
+      cfg_request_edge = k + 1;
+      cfg_kind         = (cfg_kind + 1) % CFG_KINDS;
+      cfg_sent++;
+    end
+  endtask
+
+  // Cycles with the master silent and its answers still checked
+  task automatic cfg_pause(int cycles);
+    for (int k = 1; k <= cycles; k++) begin
+      @(negedge clk);
+      cfg_step(k, 1'b0, 1'b0, "pause between resets");
+    end
+  endtask
+
+  // The configuration port through a reset, counted in edges as slice_reset
+  // counts them, which runs beside it and moves rst_n. The master starts
+  // with request FIRST_KIND after rst_n falls, before edge 1 or, if LATE is
+  // set, after it. It then sends whenever it sees cfg_busy 0, up to
+  // CFG_TAIL edges after the clear.
+  task automatic cfg_port_reset(int low_cycles, bit late, int first_kind, output bit failed);
+    int    errors_before;
+    int    busy_edge;
+    int    last_edge;
+    bit    reopened;
+    string name;
+    string start;
+
+    errors_before     = errors;
+    busy_edge         = low_cycles + BUSY_RELEASE_EDGE;
+    last_edge         = busy_edge + CFG_TAIL + CFG_ANSWER_LIMIT + 1;
+    name              = $sformatf("%0d-cycle reset", low_cycles);
+    start             = $sformatf("%s from edge %0d", CFG_NAME[first_kind], late ? 2 : 1);
+    cfg_kind          = first_kind;
+    cfg_answered_edge = -1;
+    reopened          = 1'b0;
+    @(posedge clk);
+    for (int k = 0; k <= last_edge; k++) begin
+      if (k > 0)
+        @(posedge clk);
+      @(negedge clk);
+
+      // Closed from edge 1 to the end of the clear, open at its end
+      if (k == 0)
+        check(cfg_busy === 1'b0, $sformatf("cfg_busy %b before the %s (%s)", cfg_busy, name, start));
+      else if (k < busy_edge)
+        check(cfg_busy === 1'b1, k <= low_cycles
+                                 ? $sformatf("cfg_busy %b after edge %0d of a %s, edge 1 being the first to sample rst_n low (%s)",
+                                             cfg_busy, k, name, start)
+                                 : $sformatf("cfg_busy %b at edge %0d after rst_n rose, specified 1 up to edge %0d (%s, %s)",
+                                             cfg_busy, k - low_cycles, BUSY_RELEASE_EDGE - 1, name, start));
+      else if (k == busy_edge)
+        check(cfg_busy === 1'b0, $sformatf("cfg_busy %b at edge %0d after rst_n rose, specified 0 (%s, %s)", cfg_busy,
+                                           BUSY_RELEASE_EDGE, name, start));
+
+      cfg_step(k, k == 1, k >= int'(late) && k <= busy_edge + CFG_TAIL, {name, ", ", start});
+      if (cfg_answered_edge == busy_edge + 1)
+        reopened = 1'b1;
+    end
+    check(reopened, $sformatf("no answer to a request at edge %0d after rst_n rose, the first after the clear (%s, %s)",
+                              BUSY_RELEASE_EDGE + 1, name, start));
+    failed = errors != errors_before;
+  endtask
+
+  // ==========================================================================
   // Test
   // ==========================================================================
 
@@ -200,6 +349,45 @@ module slice_tb;
              lengths.size(), failed_resets, accepted, results);
   endtask
 
+  // Every length of reset with each request of the master sampled first at
+  // edge 1 or at edge 2, while descriptors stream in
+  task automatic run_cfg_reset();
+    int lengths[$] = '{1, 2, 3, 14, 40};
+    int resets;
+    int failed_resets;
+    bit port_failed;
+    bit cfg_failed;
+
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    slice_reset(4, 1'b0, port_failed);
+    resets        = 0;
+    failed_resets = 0;
+    foreach (lengths[i]) begin
+      for (int late = 0; late < 2; late++) begin
+        for (int kind = 0; kind < CFG_KINDS; kind++) begin
+          cfg_pause(30);
+          fork
+            slice_reset(lengths[i], 1'b1, port_failed);
+            cfg_port_reset(lengths[i], late != 0, kind, cfg_failed);
+          join
+          resets++;
+          failed_resets += int'(port_failed || cfg_failed);
+        end
+      end
+    end
+
+    // Results of every descriptor taken after the last clear
+    cfg_pause(30);
+    in_valid = 1'b0;
+    cfg_pause(20);
+    check(expected.size() == 0, $sformatf("%0d descriptors without a result", expected.size()));
+    check(results > 0, "no result after the resets");
+    check(cfg_dropped == resets / 2, $sformatf("%0d requests dropped at edge 1, expected %0d", cfg_dropped, resets / 2));
+    $display("cfg_reset: %0d lengths, %0d resets, %0d failed, %0d requests, %0d answered, %0d dropped at edge 1, %0d results checked",
+             lengths.size(), resets, failed_resets, cfg_sent, cfg_answered, cfg_dropped, results);
+  endtask
+
   // ==========================================================================
   // Sequence and verdict
   // ==========================================================================
@@ -210,6 +398,8 @@ module slice_tb;
       test_name = "reset";
     if (test_name == "reset")
       run_reset();
+    else if (test_name == "cfg_reset")
+      run_cfg_reset();
     else
       fail($sformatf("unknown test %s", test_name));
     if (errors == 0)
