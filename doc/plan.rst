@@ -119,8 +119,11 @@ ANDs the register into every ``ingN_ready`` and into ``egr_valid``, and the
 ports close at the first edge after ``rst_n`` falls. Inside the slice, the
 ``in_ready`` flip-flop takes ``rst_n`` ahead of the partition's own
 register, so the slice's port closes at the first edge that samples
-``rst_n`` low. ``ring_rst_n`` is synchronized on
-``ring_clk`` and reaches only the ring port.
+``rst_n`` low. Each partition's ``cfg_busy`` is the OR of its own reset
+register and its table-clear flag, so its configuration port closes at that
+edge too and opens at the end of the clear. A request that this first edge
+samples is dropped by the reset without a response. ``ring_rst_n`` is
+synchronized on ``ring_clk`` and reaches only the ring port.
 
 The architecture synchronized ``rst_n`` without a minimum length. A pulse
 shorter than a cycle could then reset the levels for only a cycle or two, so
@@ -164,11 +167,12 @@ Eukelade-P2MP replication engine ports, section 7.3. It is implemented as
 follows.
 
 A core reset alone resets the top's core logic and all partitions. Each
-partition holds ``cfg_busy`` high from reset until its table clear ends, and
-each slice holds ``in_ready`` low for the same time. The core-busy status is
-the OR of the five ``cfg_busy`` outputs and the core reset of the top. It is
-synchronized to ``ring_clk``, and while it is set the ring side answers each
-request for a slice or the walker with BUSY without crossing to the core.
+partition holds ``cfg_busy`` high from the first edge of its reset until its
+table clear ends, and each slice holds ``in_ready`` low for the same time.
+The core-busy status is the OR of the five ``cfg_busy`` outputs and the core
+reset of the top. It is synchronized to ``ring_clk``, and while it is set
+the ring side answers each request for a slice or the walker with BUSY
+without crossing to the core.
 The core-side acknowledge and response registers of the handshake are reset
 only while the synchronized request is low. A core reset that meets a raised
 request that has not completed therefore completes it with ABORTED and stops

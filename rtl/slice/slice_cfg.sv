@@ -47,7 +47,10 @@ module slice_cfg (
   end
 
   assign clear_continues = clear_active & (clear_row != 8'hFF);
-  assign cfg_busy        = clear_active;
+
+  // Busy from the first edge that samples rst_n low (the reset register)
+  // to the end of the clear, whose flag the reset sets one edge later
+  assign cfg_busy        = clear_active | reset;
 
   // ------------------------------------------------------------------------
   // Request register
@@ -60,8 +63,9 @@ module slice_cfg (
   logic [13:0] request_addr;
   logic [31:0] request_data;
 
-  // A request while busy is dropped. The top sends none then, and the clear
-  // relies on request_data staying zero from reset to its end.
+  // A request while busy is dropped: the master sends none then, so none is
+  // taken in reset or in the clear, and the clear relies on request_data
+  // staying zero from reset to its end.
   assign capture = cfg_req_valid & ~cfg_busy;
 
   clock_gate u_request_gate (

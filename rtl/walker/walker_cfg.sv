@@ -234,6 +234,8 @@ module walker_cfg
     end
   end
 
-  assign cfg_busy = clearing;
+  // Busy from the first edge that samples rst_n low (the reset register)
+  // to the end of the clear, whose flag the reset sets one edge later
+  assign cfg_busy = clearing | !reset_n;
 
 endmodule
