@@ -280,20 +280,24 @@ set ungated_leaves [lmap net $leaves {expr {[ungated $net] ? $net : [continue]}}
 puts "ECO clock: [llength $ungated_leaves] of [llength $leaves] flop leaves are ungated clk"
 
 # Chains as stitched: each scan_in port leads through buffers to the SI pin
-# of its first flop, and each flop's QN on to the next.
-proc next_scan_flop {net depth} {
+# of its first flop, and each flop's QN on to the next. Repair may move an
+# SI load behind a pair of inverters, so inverters are followed too and an
+# SI pin counts only behind an even number of them.
+proc next_scan_flop {net depth inverted} {
   if {$depth > 8} {
     return {}
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin == "SI" && [string match SDFH* $master]} {
-      return $inst
+  if {!$inverted} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin == "SI" && [string match SDFH* $master]} {
+        return $inst
+      }
     }
   }
   foreach iterm [$net getITerms] {
@@ -303,10 +307,14 @@ proc next_scan_flop {net depth} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master] || [string match HB* $master]} {
-      set found [next_scan_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
-      if {$found != {}} {
-        return $found
-      }
+      set found [next_scan_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}] $inverted]
+    } elseif {[string match INV* $master]} {
+      set found [next_scan_flop [[$inst findITerm Y] getNet] [expr {$depth + 1}] [expr {!$inverted}]]
+    } else {
+      continue
+    }
+    if {$found != {}} {
+      return $found
     }
   }
   return {}
@@ -320,7 +328,7 @@ foreach bterm [$block getBTerms] {
   }
   set net [$bterm getNet]
   set length 0
-  while {[set flop [next_scan_flop $net 0]] != {}} {
+  while {[set flop [next_scan_flop $net 0 0]] != {}} {
     if {[dict exists $chain_of $flop]} {
       error "scan chain $chain runs into [$flop getName] twice"
     }
