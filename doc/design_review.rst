@@ -66,10 +66,10 @@ specification, section 13.1) or of the flow.
        the slice is still clearing row 85 of 256. The slice gave no answer,
        the handshake never completed, and later frames were lost.
      - serious
-     - Each partition holds a registered ``cfg_busy`` from the first edge
-       of its reset to the end of its clear. The ring side sees the
-       combined core busy through a synchronizer and answers BUSY while it
-       is set.
+     - Each partition holds ``cfg_busy``, the OR of its reset and clear
+       registers, from the first edge of its reset to the end of its
+       clear. The ring side sees the combined core busy through a
+       synchronizer and answers BUSY while it is set.
      - core_reset (planted fault ``r4_core_reset_busy_ignored``)
    * - R5
      - A read from bank 0 (x = 26 um) whose next address goes to bank 7

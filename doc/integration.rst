@@ -21,23 +21,23 @@ replication engine ports, and the design in Eukelade-P2MP replication
 engine specification.
 
 The levels are listed below with their outlines, which were fixed at RTL
-freeze, and their routed figures from the release runs 48 to 50 at commit
-e69ffb4 (``runs/runs.rst``).
+freeze, and their routed figures from the release runs 53 to 55 at commit
+8c3aeea (``runs/runs.rst``).
 
 .. table:: Levels
 
    =============== ============================ =============== =========== ========= ========= ===
    Level           Instances                    Outline (um)    Utilization Setup, SS Hold, FF  Run
    =============== ============================ =============== =========== ========= ========= ===
-   ``lsp_slice``   ``u_slice0`` to ``u_slice3`` 70.524 x 179.28 55.9%       +226.2 ps +4.2 ps   48
-   ``repl_walker`` ``u_walker``                 202.392 x 58.32 55.9%       +148.2 ps +7.0 ps   49
-   ``p2mp_top``    the block itself             308.88 x 261.36 n/a         +157.2 ps +8.3 ps   50
+   ``lsp_slice``   ``u_slice0`` to ``u_slice3`` 70.524 x 179.28 55.8%       +212.1 ps +7.6 ps   53
+   ``repl_walker`` ``u_walker``                 202.392 x 58.32 55.8%       +167.0 ps +0.6 ps   54
+   ``p2mp_top``    the block itself             308.88 x 261.36 n/a         +153.3 ps +9.3 ps   55
    =============== ============================ =============== =========== ========= ========= ===
 
 Flat timing of the whole engine, with the final netlist and sign-off
-parasitics of every level linked into one design, gives +148.2 ps of setup
-at SS and +5.6 ps of hold at FF in mode func (the release call of runs 48
-to 52 at commit e69ffb4, ``runs/port-reset.rst``; method in
+parasitics of every level linked into one design, gives +168.2 ps of setup
+at SS and +7.6 ps of hold at FF in mode func (the release call of runs 53
+to 57 at commit 8c3aeea, ``runs/cfg-reset.rst``; method in
 ``runs/flat-timing.rst``).
 
 2 Clocks, modes and resets
@@ -59,23 +59,22 @@ uncertainty of 10 ps, and cells and nets are derated by 5% early and late.
    Clock        Func (ns) Shift (ns) Mean arrival at registers Skew, SS (ps)
                                      SS / TT / FF (ps)
    ============ ========= ========== ========================= ==============
-   ``clk``      1.176     10.0       354.9 / 265.3 / 215.1     43.1
-   ``ring_clk`` 10.0      10.0       91.5 / 67.7 / 54.1        n/a
+   ``clk``      1.176     10.0       349.9 / 260.8 / 212.2     43.5
+   ``ring_clk`` 10.0      10.0       95.5 / 70.5 / 55.9        n/a
    ============ ========= ========== ========================= ==============
 
-The arrivals and the skew are those of the top's own registers in run 50
-(commit e69ffb4). Across the hierarchy ``clk`` reaches the registers of all
-levels between 324.5 and 379.8 ps at SS (the same call). The
+The arrivals and the skew are those of the top's own registers in run 55
+(commit 8c3aeea). Across the hierarchy ``clk`` reaches the registers of all
+levels between 319.2 and 374.4 ps at SS (the same call). The
 arrival of ``ring_clk`` was measured by sign-off only, not by the flat
 timing script.
 
 Every port budget of section 3 is counted from the clock edge at the
 registers, not at the clock port. The SDC gives each budget against the
-clock pin of the register that lies nearest the mean arrival
-(``u_merge.slice_buffer[0].u_fifo.entry_slot[2].stored[35]`` for ``clk``
-at the top in run 50). The chip's clock tree must therefore see the
-engine's ``clk`` pin as a sink with an insertion delay of about 355 ps at
-SS, and balance the launching and
+clock pin of the register whose arrival lies nearest the mean at every
+corner, which the SDC finds in each routed layout. The chip's clock tree
+must therefore see the engine's ``clk`` pin as a sink with an insertion
+delay of about 350 ps at SS, and balance the launching and
 capturing registers outside the engine against that arrival.
 
 2.2 Modes
@@ -99,7 +98,7 @@ each inside one clock domain and one level. Chain 4P + K runs through
 chain K of slice P (P = 0 to 3) or of the walker (P = 4). The ASAP7 scan
 flip-flop has an inverting output, so a shifted value is inverted at every
 stage. The chain lengths below are from the scan shift simulation on the
-final netlists of commit e69ffb4, in the release call of runs 48 to 52.
+final netlists of commit 8c3aeea, in the release call of runs 53 to 57.
 
 .. table:: Scan chains
 
@@ -157,7 +156,7 @@ and then 4 ``ring_clk`` cycles, releases ``rst_n`` first and ``ring_rst_n``
 at the next falling edge of ``ring_clk``. That is the only power-up order
 that it runs. Its ``core_reset`` and ``ring_reset`` runs reset each domain
 alone in mid-traffic and access the engine in the first cycle after each
-reset, and pass in runs 48 to 52. The ``core_reset`` run also sweeps the
+reset, and pass in runs 53 to 57. The ``core_reset`` run also sweeps the
 fall of ``rst_n`` across a ``clk`` cycle with every port busy. In mode
 shift ``test_mode`` holds both resets inactive.
 
@@ -239,29 +238,29 @@ The pin sides and order are set by ``flow/p2mp_top/floorplan.tcl`` and
 its west or south end. Each ingress group stands under its own slice, in
 slice order from west to east. The positions themselves come from the pin
 placer, so they are taken from the routed DEF. The positions below are
-those of run 50 (commit e69ffb4), measured from the die origin along the
+those of run 55 (commit 8c3aeea), measured from the die origin along the
 edge. The pin placer moved them when the top was laid out again for the
-port-flag fix (``runs/port-reset.rst``), so they differ from those of
-release 1.0.
+port-flag fix and for the configuration-port fix (``runs/port-reset.rst``,
+``runs/cfg-reset.rst``), so they differ from those of release 1.0.
 
 .. table:: Top pins
 
    ======== ===== ================================================ ==================
    Edge     Layer Pins, in order                                   Span (um)
    ======== ===== ================================================ ==================
-   south    M5    ``ing0_valid``, ``ing0_ready``, ``ing0_desc``    32.46 to 43.12
-   south    M5    ``ing1_*`` as ``ing0_*``                         109.40 to 118.72
-   south    M5    ``ing2_*`` as ``ing0_*``                         183.66 to 194.32
-   south    M5    ``ing3_*`` as ``ing0_*``                         260.60 to 269.58
-   north    M5    ``egr_valid``, ``egr_ready``, ``egr_desc``       161.10 to 191.00
-   east     M4    ``fail_map``                                     205.60 to 208.62
-   west     M4    south to north: ``test_mode``,                   189.08 to 200.65
+   south    M5    ``ing0_valid``, ``ing0_ready``, ``ing0_desc``    32.46 to 44.99
+   south    M5    ``ing1_*`` as ``ing0_*``                         109.40 to 120.64
+   south    M5    ``ing2_*`` as ``ing0_*``                         183.66 to 196.19
+   south    M5    ``ing3_*`` as ``ing0_*``                         260.60 to 271.02
+   north    M5    ``egr_valid``, ``egr_ready``, ``egr_desc``       162.68 to 195.28
+   east     M4    ``fail_map``                                     205.40 to 208.43
+   west     M4    south to north: ``test_mode``,                   188.75 to 200.22
                   ``ring_in_valid``,
                   ``ring_out_valid``, ``ring_clk``,
                   ``ring_in_data``, ``ring_out_data``,
                   ``ring_rst_n``, ``rst_n``, ``scan_en``, ``clk``
    west     M4    ``scan_in``, not in bit order                    1.02 to 260.32
-   west     M4    ``scan_out``, not in bit order                   126.88 to 221.82
+   west     M4    ``scan_out``, not in bit order                   126.68 to 221.44
    ======== ===== ================================================ ==================
 
 4.2 Partition pins
@@ -271,21 +270,21 @@ The partition pins stand on M3 on the north and south edges and on M4 on
 the east and west edges, four tracks apart, so that the top's wires reach
 every one. Buses are in bit order with bit 0 at the west or south end. The
 sides are listed below, with positions from the LEF abstracts read by run
-50 (commit e69ffb4). The slice's pins moved with its new layout, and the
-walker's are those of release 1.0.
+55 (commit 8c3aeea). The pins of both partitions moved with their new
+layouts (``runs/cfg-reset.rst``).
 
 .. table:: Partition pins
 
    =============== ===== ===== ================================================ ==================
    Level           Edge  Layer Pins                                             Span (um)
    =============== ===== ===== ================================================ ==================
-   ``lsp_slice``   south M3    ``in_valid``, ``in_ready``, ``in_desc``          23.48 to 36.87
-   ``lsp_slice``   north M3    ``res_*``, ``cfg_*``, ``err_event``, ``clk``,    17.72 to 52.71
+   ``lsp_slice``   south M3    ``in_valid``, ``in_ready``, ``in_desc``          23.77 to 38.74
+   ``lsp_slice``   north M3    ``res_*``, ``cfg_*``, ``err_event``, ``clk``,    17.72 to 51.13
                                ``rst_n``, ``scan_*``, ``test_mode``
-   ``repl_walker`` south M3    ``tree_*``, ``clk``, ``rst_n``                   38.75 to 94.62
-   ``repl_walker`` north M3    ``copy_*``                                       82.81 to 129.32
-   ``repl_walker`` east  M4    ``fail_map``                                     6.78 to 18.88
-   ``repl_walker`` west  M4    ``cfg_*``, ``err_event``, ``scan_*``,            1.02 to 30.97
+   ``repl_walker`` south M3    ``tree_*``, ``clk``, ``rst_n``                   38.75 to 95.48
+   ``repl_walker`` north M3    ``copy_*``                                       78.20 to 129.32
+   ``repl_walker`` east  M4    ``fail_map``                                     6.59 to 18.68
+   ``repl_walker`` west  M4    ``cfg_*``, ``err_event``, ``scan_*``,            1.02 to 27.13
                                ``test_mode``
    =============== ===== ===== ================================================ ==================
 
@@ -322,7 +321,7 @@ The 3% static drop of the specification adds up over the levels, so it is
 shared out as 1% inside each partition, measured from its M6 pins, and 2%
 at the top, measured from the bumps to those pins. The figures below are
 static drop at TT (0.70 V) with the power of the top's workload run, from
-runs 48 to 50 at commit e69ffb4. They are estimates, because the SRAM views
+runs 53 to 55 at commit 8c3aeea. They are estimates, because the SRAM views
 are typical only and their power is what their Liberty states.
 
 .. table:: Static drop and power
@@ -330,18 +329,18 @@ are typical only and their power is what their Liberty states.
    =============== ===== ====== ============== ================ ========== ===
    Level           Rail  Limit  Drop           Worst place      Power      Run
    =============== ===== ====== ============== ================ ========== ===
-   ``lsp_slice``   VDD   1%     0.14%, 1.01 mV clock buffer     22.21 mW   48
-   ``lsp_slice``   VSS   1%     0.18%, 1.26 mV clock buffer
-   ``repl_walker`` VDD   1%     0.31%, 2.17 mV clock buffer     36.69 mW   49
-   ``repl_walker`` VSS   1%     0.27%, 1.92 mV clock buffer
-   ``p2mp_top``    VDD   2%     1.86%, 13.0 mV ``u_walker``     126.62 mW  50
+   ``lsp_slice``   VDD   1%     0.15%, 1.08 mV clock buffer     22.19 mW   53
+   ``lsp_slice``   VSS   1%     0.15%, 1.08 mV clock buffer
+   ``repl_walker`` VDD   1%     0.19%, 1.33 mV clock buffer     36.66 mW   54
+   ``repl_walker`` VSS   1%     0.19%, 1.31 mV clock buffer
+   ``p2mp_top``    VDD   2%     1.86%, 13.0 mV ``u_walker``     126.42 mW  55
    ``p2mp_top``    VSS   2%     1.59%, 11.1 mV ``u_walker``
    =============== ===== ====== ============== ================ ========== ===
 
 The power of a slice is that of each copy. The power of the top is that
 of the whole engine, with each partition counted at the power of its own
 run. Adding the worst drops of the two
-levels gives at most 1.86 + 0.31 = 2.17% on VDD and 1.59 + 0.27 = 1.86% on
+levels gives at most 1.86 + 0.19 = 2.05% on VDD and 1.59 + 0.19 = 1.78% on
 VSS for a walker cell, against 3%.
 
 6 Revisions
@@ -369,12 +368,13 @@ listed below.
    =============================== ================================= ==================================
 
 The base revision is the frozen design: RTL frozen at commit 740a135, with
-the port-flag fix of commit f357e58 to the slice and the top, and outlines
-at commit ea1ca8d. ``make signoff`` rebuilds every level from a clean
+the port-flag fix of commit f357e58 to the slice and the top and the
+configuration-port fix of commit 8a48726 to the slice and the walker, and
+outlines at commit ea1ca8d. ``make signoff`` rebuilds every level from a clean
 checkout to GDS and runs the sign-off command on each level, partitions
-first, and then the project's own checks. At commit e69ffb4 it gave SIGNOFF
-PASS at every level of the base revision (runs 48 to 50,
-``runs/port-reset.rst``).
+first, and then the project's own checks. At commit 8c3aeea it gave SIGNOFF
+PASS at every level of the base revision (runs 53 to 55,
+``runs/cfg-reset.rst``).
 
 The ECO revision is built as ``repl_walker_eco`` and ``p2mp_top_eco``. It
 starts from the base walker's routed database and applies a scripted
@@ -393,7 +393,11 @@ its drop and the chain that takes the new flip-flop. At release 1.0 (commit
 from +148.2 to +56.4 ps, its hold at FF rose from +7.0 to +7.6 ps, and its
 drop stayed at 0.31%. The new flip-flop is in walker chain 0, so every
 walker chain holds 279 flops and top chain 16 is one stage longer. The top's
-layout is the base's, byte for byte.
+layout is the base's, byte for byte. On the layout of commit 8c3aeea (runs
+54 and 56) the ECO walker adds 124 cells and moves none, its setup at SS is
++86.9 ps against the base walker's +167.0 ps, its hold at FF +1.0 ps
+against +0.6 ps, and its drop 0.19%, as the base walker's. The new
+flip-flop is again in walker chain 0.
 
 6.2 Hand-off views
 ------------------
@@ -466,7 +470,7 @@ it are added back. On the north and south edges the cover stops at the
 layer's minimum spacing beside each pin, so that a wire from outside can
 land on it. The pins on the east and west edges keep the full cover.
 
-The clock figures of the models read by run 50 (commit e69ffb4) are listed
+The clock figures of the models read by run 55 (commit 8c3aeea) are listed
 below, at zero input slew on ``clk`` and for a rising clock.
 
 .. table:: Clock figures of the timing models (ps)
@@ -475,12 +479,12 @@ below, at zero input slew on ``clk`` and for a rising clock.
    Level           Corner Clock insertion,       Minimum period
                           min / max
    =============== ====== ====================== ===============
-   ``lsp_slice``   SS     136.7 / 157.5          950.7
-   ``lsp_slice``   TT     102.5 / 119.9          761.0
-   ``lsp_slice``   FF     83.2 / 99.2            659.0
-   ``repl_walker`` SS     128.3 / 157.7          1,038.4
-   ``repl_walker`` TT     95.8 / 116.0           839.0
-   ``repl_walker`` FF     77.2 / 94.2            737.5
+   ``lsp_slice``   SS     130.7 / 156.3          952.0
+   ``lsp_slice``   TT     100.5 / 118.5          760.7
+   ``lsp_slice``   FF     83.4 / 97.5            658.5
+   ``repl_walker`` SS     117.8 / 144.3          1,036.1
+   ``repl_walker`` TT     87.3 / 108.0           830.1
+   ``repl_walker`` FF     70.0 / 87.7            726.0
    =============== ====== ====================== ===============
 
 The kit has one set of extraction rules, so the SPEF files of one level at
@@ -489,7 +493,7 @@ SS, TT and FF are identical. Corners differ in their cells only.
 8 What sign-off did not cover
 =============================
 
-Every level ends in SIGNOFF PASS (runs 48 to 50, commit e69ffb4). The
+Every level ends in SIGNOFF PASS (runs 53 to 55, commit 8c3aeea). The
 checks below were run with less than full reach, or not at all. Each is
 stated as the sign-off reports or the project's scripts give it.
 
@@ -503,7 +507,7 @@ stated as the sign-off reports or the project's scripts give it.
      - The deck ran on sampled windows: 36 of 144 in the slice, 36 of 126
        in the walker and 168 of 837 at the top. The rest of each die was
        not checked. Markers in rules that stock blocks break too are not
-       judged (14,388 in the slice, 13,275 in the walker, 100,899 at the
+       judged (14,264 in the slice, 13,309 in the walker, 99,327 at the
        top).
    * - LVS
      - The kit has no LVS deck. The metal and vias of the GDS were traced
@@ -541,4 +545,5 @@ stated as the sign-off reports or the project's scripts give it.
        so the walker's release figures are 29 of 30 and 19 of 20
        (``tb/README.rst``, section 7). The same holds for the slice bench,
        the only test that sees the slice's own ``in_ready`` at the start of
-       a reset.
+       a reset, and for the ``cfg_reset`` run of both benches, which alone
+       sees a partition's own ``cfg_busy`` at the start of a reset.

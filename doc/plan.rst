@@ -27,34 +27,35 @@ top level with logic of its own and two hardened partitions. The levels are
 listed below with the cell estimate of the plan, the synthesized count at the
 RTL freeze and the count as placed in the final layout (buffers, hold and
 clock-tree cells included, taps and fill left out, taps given beside). The
-counts are those of the layout that the release runs 48 to 52 judge (commit
-e69ffb4).
+counts are those of the layout that the release runs 53 to 57 judge (commit
+8c3aeea).
 
 .. table:: Levels
 
    =============== ============================ ============ =========== ============== ======= ========================
    Level           Instances                    Estimate     Synthesized Placed         Taps    Macros
    =============== ============================ ============ =========== ============== ======= ========================
-   ``p2mp_top``    top                          10,000       5,867       13,449         1,876   none
-   ``lsp_slice``   ``u_slice0`` to ``u_slice3`` 19,000 each  4,895 each  8,011 each     1,676   4 ``sram_256x128`` each
-   ``repl_walker`` ``u_walker``                 21,000       4,179       6,023          2,282   8 ``sram_256x64``
-   Whole engine                                 107,000      29,626      51,516         10,862  24
+   ``p2mp_top``    top                          10,000       5,867       13,596         1,876   none
+   ``lsp_slice``   ``u_slice0`` to ``u_slice3`` 19,000 each  4,881 each  7,805 each     1,676   4 ``sram_256x128`` each
+   ``repl_walker`` ``u_walker``                 21,000       4,184       5,900          2,282   8 ``sram_256x64``
+   Whole engine                                 107,000      29,575      50,716         10,862  24
    =============== ============================ ============ =========== ============== ======= ========================
 
 The figure of the top counts its own logic only. The planned size of the
-engine is therefore about 30,000 synthesized cells and 52,000 cells as
+engine is therefore about 30,000 synthesized cells and 51,000 cells as
 placed (62,000 with taps), not the 107,000 of the estimate. The estimate took
 0.12 um2 a cell, where the netlists average 0.16 to 0.19 um2, and it counted
 about four times the logic that the function needs, because the queues,
 buffers and tables are flip-flop arrays of the specified depths and the
 match, walk and ring logic are narrow (Eukelade-P2MP trial synthesis record,
 section 1). No logic was added to reach the estimate. From synthesis to
-placement the top grows most (5,867 to 13,449), by hold buffers on the
+placement the top grows most (5,867 to 13,596), by hold buffers on the
 partition and port paths and its clock tree. The top
 instantiates the partitions with no parameter override. Every output of a
-partition comes straight from a flip-flop, and each input goes into a
-flip-flop with at most a small amount of logic before it. The only exception
-is ``in_valid`` and ``in_desc`` of a slice, which come from the top's
+partition comes straight from a flip-flop, except ``cfg_busy``, the OR of two
+(section 2.2), and each input goes into a flip-flop with at most a small
+amount of logic before it. The only exception among the inputs is
+``in_valid`` and ``in_desc`` of a slice, which come from the top's
 ingress ports without a top register and are written straight into the
 ingress queue. Because no ready signal may pass a boundary combinationally,
 transfers between levels use credits (section 4).
@@ -746,9 +747,12 @@ The RTL is frozen at commit 740a135, its last change, and the outlines below
 are fixed with it. The first full pass (runs 5 to 15) called for no
 RTL change: every level met setup and hold after routing, and the bench
 passes at every level. After the freeze an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Commit f357e58 is
-such a change, to the slice and the top, for the port flags at the start of
-a core reset (``runs/port-reset.rst``), and the outlines stay as they are.
+report, a review or a failing test, named in its commit. Two such changes
+followed, and the outlines stay as they are: commit f357e58, to the slice
+and the top, for the port flags at the start of a core reset
+(``runs/port-reset.rst``), and commit 8a48726, to the slice and the walker,
+for their configuration ports at the start of a reset
+(``runs/cfg-reset.rst``).
 
 Each partition outline is sized for 56% utilization from the routed areas of
 commit d86ca44: the standard cells and taps as routed, plus the macros, over

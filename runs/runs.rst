@@ -74,6 +74,11 @@ stage does not give.
    50   p2mp_top     e69ffb4   release (9)   +157.2     0     +8.3   0 (10)   0      2,022   port-reset.rst
    51   walker ECO   e69ffb4   release (9)   +56.4      0     +7.6   0        0      921     port-reset.rst
    52   top ECO      e69ffb4   release (9)   +157.2     0     +8.3   0 (10)   0      2,022   port-reset.rst
+   53   lsp_slice    8c3aeea   release (11)  +212.1     0     +7.6   0 (12)   0      1,383   cfg-reset.rst
+   54   repl_walker  8c3aeea   release (11)  +167.0     0     +0.6   0 (12)   0      903     cfg-reset.rst
+   55   p2mp_top     8c3aeea   release (11)  +153.3     0     +9.3   0 (12)   0      2,029   cfg-reset.rst
+   56   walker ECO   8c3aeea   release (11)  +86.9      0     +1.0   0        0      909     cfg-reset.rst
+   57   top ECO      8c3aeea   release (11)  +153.3     0     +9.3   0 (12)   0      2,029   cfg-reset.rst
    ==== ============ ========= ============= ========== ===== ====== ======== ====== ======= ==========================
 
 (1) No real overflow, but 15,948 tracks over the adjusted capacity on 10,285
@@ -114,6 +119,14 @@ alone.
 
 (10) No gcell edge without free tracks; 12 tracks (slice) and 16,627
 tracks (top) over the adjusted capacity.
+
+(11) One ``make THREADS=8 RELEASE=--release signoff`` in a fresh clone of
+8c3aeea whose build folder began empty, on the layout that the flow made
+from the fix of the configuration ports at the start of a partition reset
+(``cfg-reset.rst``). Run 57 is SIGNOFF FAIL on its frozen item alone.
+
+(12) No gcell edge without free tracks; 18 tracks (slice), 11 tracks
+(walker) and 19,055 tracks (top) over the adjusted capacity.
 
 Flat timing across the hierarchy at ea1ca8d is in ``flat-timing.rst``, and
 that of both revisions at 45044f1 in ``release-1.0.rst`` and at 34c61cc in

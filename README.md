@@ -17,25 +17,25 @@ macros.
 ## Targets and results
 
 The table gives each target of the requirements against the measured
-result of both revisions, from the release runs of commit e69ffb4 (runs 48
-to 52, see `runs/runs.rst` and `runs/port-reset.rst`), made after the fix of
-the port flags at the start of a core reset (below). The walker's figures
-equal those of release 1.0. The base and ECO revisions share the slice.
+result of both revisions, from the release runs of commit 8c3aeea (runs 53
+to 57, see `runs/runs.rst` and `runs/cfg-reset.rst`), made after the fix of
+the configuration ports at the start of a partition reset (below). The base
+and ECO revisions share the slice.
 
 | Item | Target | Base revision | ECO revision |
 |---|---|---|---|
 | Clock | 850 MHz (1.176 ns) | met at every level, routed and flat | met at every level, routed and flat |
-| Cells, whole engine | about 107,000 (estimate) | 29,626 synthesized (4,895 a slice, 4,179 walker, 5,867 top), 51,516 as placed with buffers and tree cells, 62,378 with taps | walker 4,202 synthesized, 107 cells added and 79 removed in the layout |
+| Cells, whole engine | about 107,000 (estimate) | 29,575 synthesized (4,881 a slice, 4,184 walker, 5,867 top), 50,716 as placed with buffers and tree cells, 61,578 with taps | walker 4,200 synthesized, 124 cells added and 72 removed in the layout |
 | `INGRESS_DEPTH` | 8 to 24, nearest 107,000 cells | 24 (run 6, 37ef61a) | 24 |
 | Placed setup, SS | -59 ps or better | walker +124, slice +219, top +122 ps (runs 2 to 4, 98fd20c) | not placed again: the ECO is made on the routed walker |
-| Routed setup, SS | met | slice +226.2, walker +148.2, top +157.2 ps | walker +56.4, top +157.2 ps |
-| Routed hold, FF | met | slice +4.2, walker +7.0, top +8.3 ps | walker +7.6, top +8.3 ps |
-| Flat timing, both modes | met | setup +148.2 ps (SS), hold +5.6 ps (FF) | setup +56.4 ps (SS), hold +5.6 ps (FF) |
-| Partition utilization | 56% | slice 55.9%, walker 55.9% | walker 56.0% |
-| IR drop | 1% a partition, 2% top | slice 0.18%, walker 0.31%, top 1.86% (estimates: typical SRAM views) | walker 0.31%, top 1.86% |
+| Routed setup, SS | met | slice +212.1, walker +167.0, top +153.3 ps | walker +86.9, top +153.3 ps |
+| Routed hold, FF | met | slice +7.6, walker +0.6, top +9.3 ps | walker +1.0, top +9.3 ps |
+| Flat timing, both modes | met | setup +168.2 ps (SS), hold +7.6 ps (FF) | setup +86.9 ps (SS), hold +7.6 ps (FF) |
+| Partition utilization | 56% | slice 55.8%, walker 55.8% | walker 55.9% |
+| IR drop | 1% a partition, 2% top | slice 0.15%, walker 0.19%, top 1.86% (estimates: typical SRAM views) | walker 0.19%, top 1.86% |
 | First-copy latency | at most 11 cycles | 8 cycles | 8 cycles on trees whose first branch is sent, 8 + k after k leading drops |
 | Walk reads, slice lookups | 1 per cycle | 1.0 and 1.0 | 1.0 and 1.0, dropped reads counted |
-| Instances added or moved by the ECO | 200 at most | n/a | 107 added, 0 moved |
+| Instances added or moved by the ECO | 200 at most | n/a | 124 added, 0 moved |
 
 The cell count stays far below the estimate with every unit at full size:
 the planned size is about 30,000 synthesized and 51,000 placed cells
@@ -46,8 +46,9 @@ the planned size is about 30,000 synthesized and 51,000 placed cells
 
 The RTL is frozen at commit 740a135; the first full pass called for no
 further RTL change. After the freeze an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Commit f357e58 is
-the one such change, to the slice and the top (below). The
+report, a review or a failing test, named in its commit. Two such changes
+followed: commit f357e58, to the slice and the top, and commit 8a48726, to
+the slice and the walker (below). The
 outlines are fixed with the freeze, each partition sized for 56%
 utilization from its routed cell and tap areas (derivation in
 `doc/plan.rst`, section 10.1.1):
@@ -182,39 +183,64 @@ and no layout ECO was needed, so none stays in the tree. One `make THREADS=8
 RELEASE=--release signoff` at e69ffb4 signed off every level again (runs
 48 to 52, `runs/port-reset.rst`). Release 1.0 stays commit 45044f1.
 
+## Configuration ports at the start of a partition reset
+
+A later failing test showed that the configuration port of each partition
+did not close at the first edge that samples its `rst_n` low: `cfg_busy`
+rose one edge later, so a master that followed it sent a request that the
+partition took in reset and never answered, against Eukelade-P2MP
+replication engine specification, section 7.3. Commit 8a48726 makes
+`cfg_busy` the OR of the partition's reset register and its clear flag in
+the slice and the walker; the release edges and the top's behaviour are
+unchanged. The `cfg_reset` run of the slice bench and of the walker bench
+(commit 32dd6a4) resets each partition alone with a master that sends
+whenever it sees `cfg_busy` at 0 (`make cfg-reset`, with `make
+cfg-reset-bad` failing on a copy without the fix). The flow laid out the
+slice, the walker and the top again within the frozen outlines, the pin
+placer moved their pins (`doc/integration.rst`, section 4), and the
+walker's layout ECO ran again on the new walker once its chain trace
+followed inverters (commit 3658cee). No layout ECO of this change was
+written, so none stays in the tree. One `make THREADS=8 RELEASE=--release
+signoff` at 8c3aeea signed off every level but `p2mp_top_eco` again (runs
+53 to 57, `runs/cfg-reset.rst`). Release 1.0 stays commit 45044f1.
+
 ## Closed and open
 
-Closed, each with SIGNOFF PASS in the release call at e69ffb4 (one `make
-THREADS=8 RELEASE=--release signoff`, `runs/port-reset.rst`): `lsp_slice`
-(run 48), `repl_walker` (run 49), `p2mp_top` (run 50) and
-`repl_walker_eco` (run 51). In the same call, flat timing, clock arrival,
+Closed, each with SIGNOFF PASS in the release call at 8c3aeea (one `make
+THREADS=8 RELEASE=--release signoff`, `runs/cfg-reset.rst`): `lsp_slice`
+(run 53), `repl_walker` (run 54), `p2mp_top` (run 55) and
+`repl_walker_eco` (run 56). In the same call, flat timing, clock arrival,
 the scan shift simulation, the four-state reset check, the port tests at a
-core reset, the layout-target check, the top's unchanged-DEF check and the
-two walker-bench checks pass on both revisions, each with its bad input
+core reset, the configuration-port tests at a partition reset, the
+layout-target check, the top's unchanged-DEF check and the two
+walker-bench checks pass on both revisions, each with its bad input
 failing. Every port closes at the first `clk` edge of a core reset, at the
-top and at the slice's own port. The six findings of the ECO review (E1 to
-E6) and every finding of the design review have covering runs
+top and at each partition's own ports. The six findings of the ECO review
+(E1 to E6) and every finding of the design review have covering runs
 (`doc/design_review.rst`).
 
 Open:
 
 - `p2mp_top_eco` is not signed off. Its frozen check refuses a start equal
   to the final layout, and the ECO leaves the top's DEF as the base's: 0 of
-  1 items in runs 17, 22, 27, 37, 42, 47 and 52 (45044f1, 34c61cc,
-  ef91b85, 6a5d250, b476dfd, e69ffb4), SIGNOFF OPEN in run 27 and SIGNOFF
-  FAIL in the release runs. The item is in `signoff/pending` with a reason
-  that starts with 'tool:'; `make eco-top-unchanged` stands in. Every other
-  check of that level passed in run 52.
+  1 items in runs 17, 22, 27, 37, 42, 47, 52 and 57 (45044f1, 34c61cc,
+  ef91b85, 6a5d250, b476dfd, e69ffb4, 8c3aeea), SIGNOFF OPEN in run 27 and
+  SIGNOFF FAIL in the release runs. The item is in `signoff/pending` with a
+  reason that starts with 'tool:'; `make eco-top-unchanged` stands in.
+  Every other check of that level passed in run 57.
 - The lost reset of `list_count` (`walk_loop.sv:248`, ECO `:255`) is not
   caught by any test: every hit loads the counter before a list node uses
-  it, and signoff's proof of that does not always settle. In run 49 it was
-  set aside, and in run 51 it survived (`tb/README.rst`, sections 7
+  it, and signoff's proof of that does not always settle. In run 54 it was
+  set aside, and in run 56 it survived (`tb/README.rst`, sections 7
   and 10).
-- Hold at FF is thin in the slice (+4.2 ps in run 48), and the flat timing
-  of both revisions has its worst hold path there (+5.6 ps).
-- The pin placer moved the pins of the top and of the slice when they were
-  laid out again, so an integrator of release 1.0 must take the new
-  positions (`doc/integration.rst`, section 4).
+- Hold at FF is thin in the walker: +0.6 ps in run 54 and +1.0 ps in the
+  ECO walker (run 56), both on the path from `scan_in[3]` through its
+  input buffer to the first flop of chain 3, which the port budget times
+  from an input delay of 0. Flat timing, in which a top flop drives that
+  port, has +7.6 ps of hold at FF on both revisions.
+- The pin placer moved the pins of the top, the slice and the walker when
+  they were laid out again, so an integrator of release 1.0 must take the
+  new positions (`doc/integration.rst`, section 4).
 - Power and IR drop rest on typical-only SRAM views; DRC covers sampled
   windows, LVS traces metal to pins without devices, and the kit has no
   antenna rules (`doc/integration.rst`).
@@ -244,8 +270,7 @@ them from the placed (`LEVEL_placed.png`) or routed (`LEVEL.png`) DEF of
 each level with the targets in the command table below. The ECO top has no
 picture of its own, since its DEF equals the base top's byte for byte
 (`make eco-top-unchanged`), so `p2mp_top.png` shows both revisions of the
-top. The pictures of the slice and the top were drawn from the layout
-that runs 48 to 52 judge; those of the walker redraw byte for byte.
+top. The pictures were drawn from the layout that runs 53 to 57 judge.
 
 ## Repository
 
@@ -258,7 +283,7 @@ that runs 48 to 52 judge; those of the walker redraw byte for byte.
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts |
 | `eco/` | the ECO revision: RTL patch, layout ECO on the routed walker, the ECO top and its own checks |
 | `tools/` | the tools of the flow, their versions and command lines (see `tools/README.rst`) |
-| `tests/` | scan shift simulation, four-state reset check, the port tests at a core reset, the walker bench's `clear_hit` check, and their bad inputs in `tests/cases/` |
+| `tests/` | scan shift simulation, four-state reset check, the port tests at a core reset, the configuration-port tests at a partition reset, the walker bench's `clear_hit` check, and their bad inputs in `tests/cases/` |
 | `timing/` | flat timing and clock arrival across the hierarchy |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
 | `designs/` | design descriptions of every level for sign-off |
@@ -278,6 +303,7 @@ in `tools/` only. `build/` holds every result and is never committed.
 | `make synth` | synthesized netlists of every level, with cell counts |
 | `make place` | every level through placement |
 | `make reset-ports` | the top-level bench's `reset_ports` run and the slice bench on the RTL (`make reset-ports-bad` on a copy without the fix, which must fail) |
+| `make cfg-reset` | the `cfg_reset` run of the slice bench and of the walker bench, the walker in both revisions (`make cfg-reset-bad` on a copy without the fix, which must fail) |
 | `make check-layout` | the layout-target check of every placed level (`make signoff` runs it with its bad input, `make test` on the walker alone) |
 | `make pictures` | the routed layout pictures of the base levels in `doc/images/` (`make flow-pictures` for the placed ones, `make repl_walker_eco-final-picture` for the ECO walker) |
 | `make signoff` | both revisions from a clean checkout to GDS, then `signoff run` of every level and the own checks (`RELEASE=--release` for the release bars, `RECORD=--record` to renew `runs/signoff.csv`) |
@@ -289,7 +315,8 @@ every level of both revisions, the walker's flow through placement with an equiv
 of its placed netlist against the RTL, `signoff run --early` at every level,
 the layout-target check and its bad-input run, the scan shift simulation,
 the four-state reset check on both revisions, the port tests at a core
-reset and their bad input (`make reset-ports`, `make reset-ports-bad`), the walker bench's test of a hit pushed into
+reset and their bad input (`make reset-ports`, `make reset-ports-bad`), the configuration-port tests
+at a partition reset and their bad input (`make cfg-reset`, `make cfg-reset-bad`), the walker bench's test of a hit pushed into
 the table clear on the walker RTL (`make walker-clear-hit`) and on a copy whose clear stops one
 row short (`make walker-clear-hit-bad`, which must fail), the walker bench's test of a STATUS clear
 lined up with a drop on the ECO RTL (`make eco-drop-clear`) and on a copy in which the clear
