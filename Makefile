@@ -200,7 +200,7 @@ signoff-base:
 
 signoff-eco:
 	@$(call run_all,signoff-repl_walker_eco signoff-p2mp_top_eco \
-	  eco-scan-shift+eco-reset-check+eco-drop-clear+eco-drop-clear-bad+eco-check-layout+eco-top-unchanged+eco-top-unchanged-bad eco-flat-timing)
+	  eco-scan-shift+eco-reset-check+eco-drop-clear+eco-drop-clear-bad+eco-cfg-reset+eco-check-layout+eco-top-unchanged+eco-top-unchanged-bad eco-flat-timing)
 
 signoff:
 	@$(call run_all,signoff-base signoff-eco)
@@ -304,7 +304,7 @@ views-manifest-bad:
 
 .PHONY: ci-flow test ci
 ci-flow: repl_walker-place repl_walker-equiv early repl_walker-check-layout check-layout-bad
-test: function ci-flow own-checks eco-reset-check eco-drop-clear eco-drop-clear-bad views-manifest-bad
+test: function ci-flow own-checks eco-reset-check eco-drop-clear eco-drop-clear-bad eco-cfg-reset views-manifest-bad
 ci: test
 
 # ============================================================================

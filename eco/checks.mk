@@ -101,4 +101,18 @@ eco-drop-clear-bad: $(ECO_RTL_TARGET)
 	$(call eco_drop_run,$(ECO_DROP_BUILD)/bad,$(ECO_DROP_BUILD)/bad/rtl)
 	$(call bench_must_fail,$@,$(ECO_DROP_BUILD)/bad,$(ECO_DROP_FAILURE),a clear that wins over the drop)
 
-eco-own-checks: eco-check-layout eco-scan-shift eco-reset-check eco-drop-clear eco-drop-clear-bad eco-top-unchanged eco-top-unchanged-bad
+# ----------------------------------------------------------------------------
+# Configuration port at the start of a partition reset
+# ----------------------------------------------------------------------------
+
+# The walker bench's cfg_reset run on the ECO RTL, as cfg-reset runs it on
+# the base (tests/tests.mk)
+.PHONY: eco-cfg-reset
+
+eco-cfg-reset: $(ECO_RTL_TARGET)
+	$(call walker_tb_run,$(CFG_RESET_BUILD)/eco,$(ECO_WALKER_RTL) $(WALKER_TB_FILES),+test=cfg_reset +revision=eco,cfg_reset)
+	@$(call bench_passed,$(CFG_RESET_BUILD)/eco) \
+	  || { echo "eco-cfg-reset: FAILED, see $(CFG_RESET_BUILD)/eco/sim.log"; exit 1; }
+	@echo "eco-cfg-reset: the ECO walker's configuration port closes at the first edge of its reset and answers after the clear"
+
+eco-own-checks: eco-check-layout eco-scan-shift eco-reset-check eco-drop-clear eco-drop-clear-bad eco-cfg-reset eco-top-unchanged eco-top-unchanged-bad

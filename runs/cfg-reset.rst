@@ -51,11 +51,14 @@ write of a table word's last beat and a read of its first beat, each as
 soon as it sees ``cfg_busy`` at 0, with its first request sampled at edge
 S or at edge S + 1. ``cfg_busy`` must be 1 after edge S and 0 after edge
 R257, and every request but one sampled at edge S must be answered once
-within 8 cycles. ``make cfg-reset`` runs it on both partitions and the ECO
-walker, and ``make cfg-reset-bad`` runs it on a copy of the RTL without
-the fix (``tests/cases/reset/late_cfg_busy.patch``). The runs join the
-extra benches of the slice's, the walker's and the ECO walker's sign-off
-configurations, and both targets join ``make test`` and ``make signoff``.
+within 8 cycles. ``make cfg-reset`` runs it on both partitions, and
+``make cfg-reset-bad`` on a copy of the RTL without the fix
+(``tests/cases/reset/late_cfg_busy.patch``). At 8c3aeea ``make cfg-reset``
+also ran the ECO walker, which ``make eco-cfg-reset`` runs since the two
+benches share the master in ``tb/cfg_reset_master.svh``; the runs give the
+same logs byte for byte. The runs join the extra benches of the slice's,
+the walker's and the ECO walker's sign-off configurations, and the targets
+join ``make test`` and ``make signoff``.
 
 The tests before and after the fix are compared below, from the runs of
 ``make cfg-reset`` and ``make cfg-reset-bad`` at 8c3aeea.

@@ -25,6 +25,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 top       = "slice_tb"
 files     = ["model/p2mp_model_pkg.sv", "tb/p2mp_tb_pkg.sv", "tb/slice_tb.sv"]
 plusargs  = ["+test=reset", "+test=cfg_reset"]
+inc       = ["tb"]
 timescale = "1ns/1ps"
 
 # --------------------------------------------------------------------------

@@ -26,6 +26,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 top       = "walker_tb"
 files     = ["model/p2mp_model_pkg.sv", "tb/p2mp_tb_pkg.sv", "tb/walker_checks.sv", "tb/walker_tb.sv"]
 plusargs  = ["+test=ports", "+test=clear_hit", "+test=cfg_reset"]
+inc       = ["tb"]
 timescale = "1ns/1ps"
 
 # --------------------------------------------------------------------------

@@ -23,6 +23,7 @@ top       = "walker_tb"
 files     = ["model/p2mp_model_pkg.sv", "tb/p2mp_tb_pkg.sv", "tb/walker_checks.sv", "tb/walker_tb.sv"]
 plusargs  = ["+test=ports", "+test=drop_clear +revision=eco", "+test=clear_hit +revision=eco",
              "+test=cfg_reset +revision=eco"]
+inc       = ["tb"]
 timescale = "1ns/1ps"
 
 # --------------------------------------------------------------------------

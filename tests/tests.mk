@@ -292,17 +292,15 @@ reset-ports-bad:
 	$(call bench_must_fail,$@,$(RESET_PORTS_BUILD)/bad/slice,$(RESET_PORTS_SLICE_FAILURE),a late in_ready at the slice)
 
 # ============================================================================
-# Configuration ports at the start of a core reset
+# Configuration ports at the start of a partition reset
 # ============================================================================
 
-# The cfg_reset test of the slice bench and of the walker bench, the walker
-# in both revisions: a master that sends whenever it sees cfg_busy 0 meets
-# each partition's reset at edge 1 or 2 of the reset, and every request but
-# one sampled at edge 1 is answered (tb/README.rst section 2). The ECO walker
-# runs on its own patched copy of the RTL here, so that the copy that the
-# layout reads stays as it is. The bad input takes the reset out of cfg_busy
-# in both partitions, and both tests must report cfg_busy still 0 after
-# edge 1.
+# The cfg_reset test of the slice bench and of the walker bench: a master
+# that sends whenever it sees cfg_busy 0 meets each partition's reset at
+# edge 1 or 2 of the reset, and every request but one sampled at edge 1 is
+# answered (tb/README.rst section 2). eco-cfg-reset runs the walker's in the
+# ECO revision. The bad input takes the reset out of cfg_busy in both
+# partitions, and both tests must report cfg_busy still 0 after edge 1.
 CFG_RESET_BUILD := $(BUILD)/cfg-reset
 CFG_RESET_BAD   := tests/cases/reset/late_cfg_busy.patch
 # The first failure that the bad input must give in each bench
@@ -318,15 +316,11 @@ endef
 
 cfg-reset:
 	$(call cfg_reset_runs,$(CFG_RESET_BUILD),)
-	$(call rtl_copy_patched,$@,rtl,$(CFG_RESET_BUILD)/eco,$(ECO_PATCH))
-	$(call walker_tb_run,$(CFG_RESET_BUILD)/eco,$(addprefix $(CFG_RESET_BUILD)/eco/,$(RTL_repl_walker)) $(WALKER_TB_FILES),+test=cfg_reset +revision=eco,cfg_reset)
 	@$(call bench_passed,$(CFG_RESET_BUILD)/slice) \
 	  || { echo "cfg-reset: slice bench FAILED, see $(CFG_RESET_BUILD)/slice/sim.log"; exit 1; }
 	@$(call bench_passed,$(CFG_RESET_BUILD)/walker) \
 	  || { echo "cfg-reset: walker bench FAILED, see $(CFG_RESET_BUILD)/walker/sim.log"; exit 1; }
-	@$(call bench_passed,$(CFG_RESET_BUILD)/eco) \
-	  || { echo "cfg-reset: walker bench of the ECO revision FAILED, see $(CFG_RESET_BUILD)/eco/sim.log"; exit 1; }
-	@echo "cfg-reset: every configuration port closes at the first edge of its reset and answers after the clear"
+	@echo "cfg-reset: the slice's and the walker's configuration ports close at the first edge of their reset and answer after the clear"
 
 cfg-reset-bad:
 	$(call rtl_copy_patched,$@,rtl,$(CFG_RESET_BUILD)/bad,$(CFG_RESET_BAD))

@@ -303,7 +303,7 @@ in `tools/` only. `build/` holds every result and is never committed.
 | `make synth` | synthesized netlists of every level, with cell counts |
 | `make place` | every level through placement |
 | `make reset-ports` | the top-level bench's `reset_ports` run and the slice bench on the RTL (`make reset-ports-bad` on a copy without the fix, which must fail) |
-| `make cfg-reset` | the `cfg_reset` run of the slice bench and of the walker bench, the walker in both revisions (`make cfg-reset-bad` on a copy without the fix, which must fail) |
+| `make cfg-reset` | the `cfg_reset` run of the slice bench and of the walker bench (`make cfg-reset-bad` on a copy without the fix, which must fail, and `make eco-cfg-reset` on the ECO walker) |
 | `make check-layout` | the layout-target check of every placed level (`make signoff` runs it with its bad input, `make test` on the walker alone) |
 | `make pictures` | the routed layout pictures of the base levels in `doc/images/` (`make flow-pictures` for the placed ones, `make repl_walker_eco-final-picture` for the ECO walker) |
 | `make signoff` | both revisions from a clean checkout to GDS, then `signoff run` of every level and the own checks (`RELEASE=--release` for the release bars, `RECORD=--record` to renew `runs/signoff.csv`) |
@@ -316,7 +316,7 @@ of its placed netlist against the RTL, `signoff run --early` at every level,
 the layout-target check and its bad-input run, the scan shift simulation,
 the four-state reset check on both revisions, the port tests at a core
 reset and their bad input (`make reset-ports`, `make reset-ports-bad`), the configuration-port tests
-at a partition reset and their bad input (`make cfg-reset`, `make cfg-reset-bad`), the walker bench's test of a hit pushed into
+at a partition reset on both revisions and their bad input (`make cfg-reset`, `make eco-cfg-reset`, `make cfg-reset-bad`), the walker bench's test of a hit pushed into
 the table clear on the walker RTL (`make walker-clear-hit`) and on a copy whose clear stops one
 row short (`make walker-clear-hit-bad`, which must fail), the walker bench's test of a STATUS clear
 lined up with a drop on the ECO RTL (`make eco-drop-clear`) and on a copy in which the clear
